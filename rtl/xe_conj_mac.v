@@ -128,12 +128,12 @@ module xe_conj_mac (
         end
     end
 
-    // holding register
+    // holding register, its gate open in reset as in the lane
     wire hold_clk;
 
     xe_clock_gate u_hold_gate (
         .clk         (clk),
-        .enable      (done),
+        .enable      (done || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (hold_clk)
     );

@@ -94,12 +94,14 @@ module xe_lane #(
     reg  [31:0] shadow_step_rate;
     wire [3:0]  shadow_clk;
 
+    // Every gate in this lane is open in reset, so that simulators that see no
+    // reset edge at time zero still clear the registers behind it.
     genvar word;
     generate
         for (word = 0; word < 4; word = word + 1) begin : g_shadow_gate
             xe_clock_gate u_gate (
                 .clk         (clk),
-                .enable      (model_write && chain_model_word == word),
+                .enable      ((model_write && chain_model_word == word) || !rst_n),
                 .test_enable (scan_en),
                 .gated_clk   (shadow_clk[word])
             );
@@ -156,14 +158,14 @@ module xe_lane #(
 
     xe_clock_gate u_model_gate (
         .clk         (clk),
-        .enable      (sweep_start),
+        .enable      (sweep_start || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (model_clk)
     );
 
     xe_clock_gate u_rate_gate (
         .clk         (clk),
-        .enable      (commit),
+        .enable      (commit || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (rate_clk)
     );
@@ -194,7 +196,7 @@ module xe_lane #(
 
     xe_clock_gate u_theta_gate (
         .clk         (clk),
-        .enable      (burst_start),
+        .enable      (burst_start || !rst_n),
         .test_enable (scan_en),
         .gated_clk   (theta_clk)
     );

@@ -42,7 +42,8 @@ proc serpentine {units start} {
   return $order
 }
 
-# synchronizer stages stay together, first stage ahead of the next
+# synchronizer stages stay together, first stage ahead of the next. The second
+# stage is found by its D pin, since synthesis names it after its output net.
 set scan_flops {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -57,7 +58,7 @@ dict for {name inst} $scan_flops {
   }
   foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
     set next [$iterm getInst]
-    if {[[$iterm getMTerm] getName] eq "D" && [string match $synchronizer_pattern [$next getName]]} {
+    if {[[$iterm getMTerm] getName] eq "D" && [dict exists $scan_flops [$next getName]]} {
       dict set follower $name [$next getName]
       dict set leader [$next getName] $name
     }

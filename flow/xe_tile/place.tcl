@@ -5,4 +5,4 @@ set scan_chains {}
 foreach index {0 1 2 3} {
   lappend scan_chains [list clk scan_in\[$index\] scan_out\[$index\]]
 }
-set synchronizer_pattern {*u_sync*}
+set synchronizer_pattern {*u_sync*.stage1*}

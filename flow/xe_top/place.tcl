@@ -6,4 +6,4 @@ set scan_chains {
   {clk scan_in[4] scan_out[4]}
   {fclk scan_in[5] scan_out[5]}
 }
-set synchronizer_pattern {*u_sync*}
+set synchronizer_pattern {*u_sync*.stage1*}
