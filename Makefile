@@ -32,7 +32,7 @@ TILE_VIEWS := $(TILE)/views/xe_tile.lef $(TILE)/views/xe_tile_slow.lib $(TILE)/v
 .PHONY: all flow place synth floorplan gplace views ci-flow check-floorplan clean-flow
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-views
 .PHONY: route gds tile-cts tile-grt tile-route tile-finish tile-gds
-.PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-cts top-route top-finish top-gds
+.PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-cts top-route top-eco top-finish top-gds
 
 all: flow
 flow: place
@@ -130,8 +130,12 @@ top-route: top-cts
 	$(STAGE) xe_top route 6_3_route.odb $(TOP)/6_2_grt.odb $(TILE_VIEWS) \
 	  $(call stage_scripts,xe_top,detail_route.tcl,route.tcl) -- $(OPENROAD) flow/scripts/detail_route.tcl
 
-top-finish: top-route
-	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_3_route.odb $(TOP_SDC) $(TILE_VIEWS) \
+top-eco: top-route
+	$(STAGE) xe_top eco 6_4_eco.odb $(TOP)/6_3_route.odb $(TOP_SDC) $(TILE_VIEWS) \
+	  $(call stage_scripts,xe_top,eco.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/eco.tcl
+
+top-finish: top-eco
+	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_4_eco.odb $(TOP_SDC) $(TILE_VIEWS) \
 	  $(call stage_scripts,xe_top,finish.tcl,route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/finish.tcl
 
 top-gds: top-finish tile-gds

@@ -1,6 +1,8 @@
 PYTHON ?= python3
 SIGNOFF_JOBS ?= 6
 TILE_FINAL ?= 5_2_place.odb
+TILE_SPEF ?=
+TOP_SPEF ?=
 TOP_FINAL ?= 5_2_place.odb
 
 .PHONY: model cases cases-check bench function ci-tile-views early ci
@@ -53,10 +55,12 @@ check-channels:
 	DB=$(TOP)/$(TOP_FINAL) $(OPENROAD) scripts/check_tile_channels.tcl
 
 check-clock-tree:
-	TILE_DB=$(TILE)/$(TILE_FINAL) TOP_DB=$(TOP)/$(TOP_FINAL) scripts/flat_sta.sh clock_tree_report
+	TILE_DB=$(TILE)/$(TILE_FINAL) TOP_DB=$(TOP)/$(TOP_FINAL) TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
+	  scripts/flat_sta.sh clock_tree_report
 
 check-flat-timing:
-	TILE_DB=$(TILE)/$(TILE_FINAL) TOP_DB=$(TOP)/$(TOP_FINAL) scripts/flat_sta.sh flat_timing
+	TILE_DB=$(TILE)/$(TILE_FINAL) TOP_DB=$(TOP)/$(TOP_FINAL) TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
+	  scripts/flat_sta.sh flat_timing
 
 project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing
 
@@ -66,7 +70,8 @@ signoff: tile-gds tile-views top-gds
 	status=0; \
 	signoff run signoff/xe_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
 	signoff run signoff/xe_top.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(MAKE) project-checks TILE_FINAL=6_final.odb TOP_FINAL=6_final.odb || status=1; \
+	$(MAKE) project-checks TILE_FINAL=6_final.odb TOP_FINAL=6_final.odb \
+	  TILE_SPEF=$(TILE)/6_final.spef TOP_SPEF=$(TOP)/6_final.spef || status=1; \
 	exit $$status
 
 # hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and pin order

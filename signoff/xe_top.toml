@@ -70,3 +70,40 @@ load_ff = 20
 name = "*"
 modes = ["func"]
 driver = "sg13g2_buf_4"
+
+[[allow]]
+what = "constant_output"
+names = ["vis_baseline[4]", "vis_baseline[5]", "vis_baseline[11]"]
+reason = "slot 0 carries baselines 0 to 11 and slot 1 baselines 12 to 23, so these baseline bits are 0 in every value"
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats NONSEQ and SEQ alike and decodes htrans[1] only"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "ack"]
+reason = "the bridge's four-phase handshake; each side takes the other's flag through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_sync.synced_n", "rst_n"]
+to = ["u_ahb.u_sync_crst.stage1"]
+reason = "the fabric side takes the compute reset through a two-flop synchronizer on fclk; in shift the compute reset is rst_n itself"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously and released through the two-flop synchronizer on clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["request_index", "request_write", "request_wdata"]
+reason = "request register, stable from the request's rise until the acknowledge falls; the compute side takes it once its request synchronizer shows the request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_data", "response_error"]
+reason = "response register, stable from the acknowledge's rise until the request falls; the fabric side takes it once its acknowledge synchronizer shows the acknowledge"

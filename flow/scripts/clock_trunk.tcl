@@ -425,17 +425,22 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the tile's own insertion, from its timing views
+# the tile's own insertion, from its timing views: the middle of its spread
+# stands for its flops
 set tile_insertion [dict create]
+set pattern {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 foreach corner $corners {
   set handle [open [block_views xe_tile]/xe_tile_$corner.lib]
   set text [read $handle]
   close $handle
-  if {![regexp {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} \
-    $text -> value]} {
-    error "xe_tile_$corner.lib gives no clock tree path on clk"
+  set values {}
+  foreach kind {min max} {
+    if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+      error "xe_tile_$corner.lib gives no $kind clock tree path on clk"
+    }
+    lappend values $value
   }
-  dict set tile_insertion $corner $value
+  dict set tile_insertion $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
 }
 puts "tile insertion $tile_insertion"
 

@@ -1,9 +1,10 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
-load_design $build/6_3_route.odb
+set routed_checkpoint 6_3_route.odb
+source $::env(FLOW_DIR)/$level/route.tcl
+load_design $build/$routed_checkpoint
 set ::clock_tree_built 1
 read_constraints
 set_layers_and_rc
-source $::env(FLOW_DIR)/$level/route.tcl
 
 # fill
 filler_placement $fill_cells

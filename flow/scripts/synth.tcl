@@ -38,6 +38,10 @@ dict for {module parameters} $blackbox_parameters {
   }
 }
 synth -top $top -flatten -run :fine
+
+# The lanes' 32-bit phase adders close the clock only as parallel-prefix
+# adders: as ripple-carry chains they missed by up to 1.4 ns after routing.
+techmap -map +/techmap.v -map +/choices/han-carlson.v
 synth -top $top -run fine:check
 opt_clean -purge
 

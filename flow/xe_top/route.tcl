@@ -18,8 +18,10 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_margin 10
 
-# detailed route
+# detailed route, then the repairs against extracted parasitics
 set route_iterations 64
+set routed_checkpoint 6_4_eco.odb
+set eco_setup_margin 0.05
 
 # fill
 # Decap cells next to routed Metal1 break M1.b, so only plain fill is used.

@@ -1,0 +1,212 @@
+source $::env(FLOW_DIR)/scripts/load.tcl
+load_design $build/6_3_route.odb
+set ::clock_tree_built 1
+read_constraints
+set_layers_and_rc
+source $::env(FLOW_DIR)/$level/cts.tcl
+source $::env(FLOW_DIR)/$level/route.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# parasitics of the routed wires, as the sign-off reads them
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_3_route.spef
+read_spef $build/6_3_route.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
+report_stage eco_start
+
+# each net's pins and their cells' places, to find the nets that the repair touches
+set block [ord::get_db_block]
+proc net_pins {} {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set names {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+set before [net_pins]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Clock taps again, on the extracted trunk. Each tap's sinks are found through
+# the buffers and gates below it; a tile's flops add the tile's own insertion.
+# Taps whose mean arrival at the slow corner lies more than the tolerance before
+# the latest are padded in front, as the tree stage did against placement.
+set handle [open [block_views xe_tile]/xe_tile_slow.lib]
+set text [read $handle]
+close $handle
+set pattern {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
+set tile_insertion {}
+foreach kind {min max} {
+  if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
+    error "xe_tile_slow.lib gives no $kind clock tree path on clk"
+  }
+  lappend tile_insertion $value
+}
+# the middle of the tile's own spread stands for its flops
+set tile_insertion [expr {([lindex $tile_insertion 0] + [lindex $tile_insertion 1]) / 2}]
+puts "tile insertion $tile_insertion ns at the slow corner"
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [$inst findITerm X]
+    if {$output eq "NULL"} {
+      set output [$inst findITerm GCLK]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend sinks {*}[clock_sinks [$output getNet]]
+    } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc slow_arrival {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  set found ""
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ (\S+) } [$path tag] -> scene] && $scene eq "slow"} {
+      set found [sta::time_sta_ui [$path arrival]]
+    }
+  }
+  $paths finish
+  if {$found eq ""} {
+    error "no clock arrives at [get_full_name $pin] at the slow corner"
+  }
+  if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster xe_tile]} {
+    set found [expr {$found + $::tile_insertion}]
+  }
+  return $found
+}
+
+set tap_sinks [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^clk_tap_(.+)$} [$inst getName] -> group] && [$inst findITerm X] ne "NULL"} {
+    dict set tap_sinks $group [clock_sinks [[$inst findITerm X] getNet]]
+  }
+}
+if {[dict size $tap_sinks] == 0} {
+  error "no clock taps found"
+}
+
+set pads 0
+for {set round 1} {$round <= 20} {incr round} {
+  sta::find_timing_cmd 0
+  set means [dict create]
+  dict for {group sinks} $tap_sinks {
+    set times [lmap iterm $sinks {slow_arrival $iterm}]
+    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+  if {$round == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+    set handle [open $build/reports/eco_clock_taps.rpt w]
+    dict for {group mean} $means {
+      puts $handle [format "%-12s %5d sinks  mean %.3f ns" $group [llength [dict get $tap_sinks $group]] $mean]
+    }
+    close $handle
+  }
+  puts [format "eco clock round %d: target %.3f ns, earliest tap %.3f ns" $round $target [tcl::mathfunc::min {*}[dict values $means]]]
+  set added 0
+  dict for {group mean} $means {
+    if {$target - $mean <= $pad_tolerance} {
+      continue
+    }
+    incr pads
+    set tap [$block findInst clk_tap_$group]
+    lassign [[$tap findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins clk_tap_$group/A] -location [list [microns $x] [microns $y]] \
+      -buffer_name clk_pad_eco_${group}_$round -net_name clk_pad_eco_${group}_${round}_out
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+puts "eco clock: $pads pad buffers"
+
+# The scan enable is held at 0 in func, where repair_design passes over it; its
+# case is lifted so that shift's load on it is repaired too.
+global_route -start_incremental -allow_congestion
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Only new and resized cells move in legalizing, so that the other routes stay.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose -report_file_name $build/reports/check_placement_eco.rpt
+
+# Every net whose pins changed is routed again. So is every net on a macro pin
+# or a port: the router cannot read back its own off-grid steps onto those
+# pins (DRT-1010).
+set macro_nets [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
+    dict set macro_nets [[$bterm getNet] getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+        dict set macro_nets [[$iterm getNet] getName] 1
+      }
+    }
+  }
+}
+set rerouted 0
+dict for {name pins} [net_pins] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $macro_nets $name]} {
+    continue
+  }
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "eco: $rerouted nets to route again"
+global_route -end_incremental -allow_congestion
+set route_args [list -droute_end_iter $route_iterations -output_drc $build/reports/eco_drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $round < $antenna_iterations} {
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
+  detailed_route {*}$route_args
+  incr round
+}
+set violations [detailed_route_num_drvs]
+puts "eco route violations $violations, antenna rounds $round"
+
+write_db $build/6_4_eco.odb
