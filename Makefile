@@ -132,7 +132,8 @@ top-route: top-cts
 
 top-eco: top-route
 	$(STAGE) xe_top eco 6_4_eco.odb $(TOP)/6_3_route.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,eco.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/eco.tcl
+	  $(call stage_scripts,xe_top,eco.tcl eco_route.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) sh -c \
+	  '$(OPENROAD) flow/scripts/eco.tcl && $(OPENROAD) flow/scripts/eco_route.tcl'
 
 top-finish: top-eco
 	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_4_eco.odb $(TOP_SDC) $(TILE_VIEWS) \

@@ -149,7 +149,7 @@ At other clock frequencies the same sums apply. No port accepts a transfer while
 Test
 ----
 
-Every flop is a scan flop. Each tile has four chains, entering at ``scan_in[3:0]`` on its west edge and leaving at ``scan_out[3:0]`` on its east edge, so the top strings them through the six tiles. The top adds one chain of its ``clk`` flops and one of its ``fclk`` flops. No chain ends on a synchronizer's first stage. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on their test enable. In scan shift ``test_mode`` is 1, which bypasses the ``rst_n`` synchronizer so that ``rst_n`` drives the compute reset directly.
+Every flop is a scan flop. Each tile has four chains, entering at ``scan_in[3:0]`` on its west edge and leaving at ``scan_out[3:0]`` on its east edge, so the top strings them through the six tiles. The top adds one chain of its ``clk`` flops and one of its ``fclk`` flops. No chain ends on a synchronizer's first stage. Clock gates are the kit's ``sg13g2_slgcp_1`` behind a wrapper, with ``scan_en`` on their test enable. Every gate of a register with a reset is also open while its domain's reset is asserted. The asynchronous reset clears those registers in silicon, but a simulation that starts with the reset already low sees no reset edge, and a clock edge through the open gate then clears them (a gate-level run from a random start state failed without it). In scan shift ``test_mode`` is 1, which bypasses the ``rst_n`` synchronizer so that ``rst_n`` drives the compute reset directly.
 
 Clocking
 --------
@@ -194,13 +194,13 @@ Floorplan
      - along the south under the tiles
      - a logic band under each tile, then its bank, mirrored so that its pins face north
 
-The bank (784.48 × 191.34 um) sets the tile pitch. The tile is 790.08 um wide and the channels 10.08 um, a pitch of 800.16 um. The tile's height follows from its synthesized cell area at 58% utilization: 287,509 um² of cells need a core of 495,705 um², 169 rows of 3.78 um, so the tile is 790.08 × 646.38 um. The west end is 388.32 um wide, set by the two model SRAMs standing rotated with their pins toward the loader, and a 20 um east margin beside tile 5 carries its ``scan_out`` nets to the ports. The band under each tile has 32 rows (121 um). Sized at 52% from the cells that keep a station's name after synthesis, it would have 25 rows, but those are only the station's registers, and with 25 rows the band reached 83% after hold repair and the stations' logic spread into the next band west (run top-r2).
+The bank (784.48 × 191.34 um) sets the tile pitch. The tile is 790.08 um wide and the channels 10.08 um, a pitch of 800.16 um. The tile's height follows from its synthesized cell area at 58% utilization: 313,387 um² of cells need a core of 540,322 um², 184 rows of 3.78 um, so the tile is 790.08 × 703.08 um. The west end is 388.32 um wide, set by the two model SRAMs standing rotated with their pins toward the loader, and a 20 um east margin beside tile 5 carries its ``scan_out`` nets to the ports. The band under each tile has 32 rows (121 um). Sized at 52% from the cells that keep a station's name after synthesis, it would have 25 rows, but those are only the station's registers, and with 25 rows the band reached 83% after hold repair and the stations' logic spread into the next band west (run top-r2).
 
-The die is therefore 5,219.52 × 994.14 um (5.19 mm²), an aspect of 5.25:1. The 3.5:1 outline of the plan would need a die about 1,491 um tall at this width, which leaves a tile about 1,143 um tall at 33% utilization. Utilization and the row order are kept and the aspect is listed as open.
+The die is therefore 5,219.52 × 1,050.84 um (5.48 mm²), an aspect of 4.97:1. The 3.5:1 outline of the plan would need a die about 1,491 um tall at this width, which leaves a tile about 1,144 um tall at 35% utilization. Utilization and the row order are kept and the aspect is listed as open.
 
 Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
 
 Size
 ----
 
-At ``COEF_WIDTH`` = 8 the tile synthesizes to 17,232 cells without buffers and ties (18,605 in all), against 18,000 planned, and the top's own logic to 10,272 (10,786 in all), against 11,000. A quick synthesis of the tile alone, which gives 18,036 cells at 8, gives 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 is kept. The runs that gave these figures are recorded in runs/.
+At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 10,909 (11,393 in all), against 11,000. The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, for which the reference model, the coefficient tables and every test case are written. The runs that gave these figures are recorded in runs/.

@@ -15,24 +15,8 @@ read_spef $build/6_3_route.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
 report_stage eco_start
 
-# each net's pins and their cells' places, to find the nets that the repair touches
+# each cell's master, to find the cells that the repair adds or resizes
 set block [ord::get_db_block]
-proc net_pins {} {
-  set pins [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set names {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend names "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]"
-    }
-    dict set pins [$net getName] [lsort $names]
-  }
-  return $pins
-}
-set before [net_pins]
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -144,7 +128,6 @@ puts "eco clock: $pads pad buffers"
 
 # The scan enable is held at 0 in func, where repair_design passes over it; its
 # case is lifted so that shift's load on it is repaired too.
-global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
@@ -167,46 +150,28 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $build/reports/check_placement_eco.rpt
 
-# Every net whose pins changed is routed again. So is every net on a macro pin
-# or a port: the router cannot read back its own off-grid steps onto those
-# pins (DRT-1010).
-set macro_nets [dict create]
-foreach bterm [$block getBTerms] {
-  if {[$bterm getNet] ne "NULL" && ![[$bterm getNet] isSpecial]} {
-    dict set macro_nets [[$bterm getNet] getName] 1
-  }
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
-        dict set macro_nets [[$iterm getNet] getName] 1
-      }
-    }
-  }
-}
+# Every net is routed again from the global routes. The router cannot read back
+# its own off-grid steps onto macro pins and ports (DRT-1010), and an incremental
+# run on the routed database started from 212,000 violations.
 set rerouted 0
-dict for {name pins} [net_pins] {
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![dict exists $macro_nets $name]} {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  set wire [[$block findNet $name] getWire]
+  set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
-  incr rerouted
 }
 puts "eco: $rerouted nets to route again"
-global_route -end_incremental -allow_congestion
-set route_args [list -droute_end_iter $route_iterations -output_drc $build/reports/eco_drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set round 0
-while {[check_antennas -report_file $build/reports/eco_antenna.rpt] && $round < $antenna_iterations} {
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
-  detailed_route {*}$route_args
-  incr round
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-set violations [detailed_route_num_drvs]
-puts "eco route violations $violations, antenna rounds $round"
+global_route -congestion_iterations $congestion_iterations -allow_congestion \
+  -congestion_report_file $build/reports/eco_congestion.rpt
 
-write_db $build/6_4_eco.odb
+# Detailed routing follows in a session of its own, which reads the guides from
+# the database: with this session's congested global routes, the router refuses
+# to run again after an antenna repair (DRT-0352).
+write_db $build/6_4_eco_grt.odb

@@ -39,10 +39,7 @@ dict for {module parameters} $blackbox_parameters {
 }
 synth -top $top -flatten -run :fine
 
-# The lanes' 32-bit phase adders close the clock only as parallel-prefix
-# adders: as ripple-carry chains they missed by up to 1.4 ns after routing.
-techmap -map +/techmap.v -map +/choices/han-carlson.v
-synth -top $top -run fine:check
+synth -top $top -run fine:check -noabc
 opt_clean -purge
 
 # register names for equivalence
@@ -61,15 +58,25 @@ dfflibmap -liberty $slow_lib {*}$dont_use_args
 opt
 
 setundef -zero
-set period_ps [expr {round($::env(CLOCK_PERIOD) * 1000)}]
+
+# Mapping is left to one ABC run against the kit's cells, because the generic
+# ABC pass inside synth rewrote the lanes' 32-bit prefix adders into carry
+# chains of 8 ns. ABC sees no wires, clock tree, setup time or uncertainty, so
+# it is given the period less 3 ns.
+set period_ps [expr {round($::env(CLOCK_PERIOD) * 1000) - 3000}]
 set constraints $build/objects/abc.constr
 file mkdir [file dirname $constraints]
 set handle [open $constraints w]
 puts $handle "set_driving_cell sg13g2_buf_4"
 puts $handle "set_load 6.0"
 close $handle
-abc -script $::env(FLOW_DIR)/scripts/abc_delay.script -liberty $slow_lib {*}$dont_use_args \
-  -constr $constraints -D $period_ps
+set handle [open $::env(FLOW_DIR)/scripts/abc_delay.script]
+set script [string map [list "{D}" $period_ps] [read $handle]]
+close $handle
+set handle [open $build/objects/abc.script w]
+puts -nonewline $handle $script
+close $handle
+abc -script $build/objects/abc.script -liberty $slow_lib {*}$dont_use_args -constr $constraints
 
 splitnets
 opt_clean -purge

@@ -10,7 +10,9 @@ set top_layer Metal5
 # keeps most of it free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 30
-set overflow_limit 1000
+# The global router counts no capacity across the east model memory's supply
+# vias; runs have left 693 and 1,202 there, which detailed routing cleared.
+set overflow_limit 1500
 set repair_displacement {500 400}
 
 # antennas
