@@ -170,6 +170,10 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_iterations $congestion_iterations -allow_congestion \
   -congestion_report_file $build/reports/eco_congestion.rpt
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+global_connect
+check_placement -verbose -report_file_name $build/reports/check_placement_eco.rpt
+report_stage eco
 
 # Detailed routing follows in a session of its own, which reads the guides from
 # the database: with this session's congested global routes, the router refuses
