@@ -135,8 +135,8 @@ top-eco: top-route
 	  $(call stage_scripts,xe_top,eco.tcl eco_route.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) sh -c \
 	  '$(OPENROAD) flow/scripts/eco.tcl && $(OPENROAD) flow/scripts/eco_route.tcl'
 
-top-finish: top-eco
-	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_4_eco.odb $(TOP_SDC) $(TILE_VIEWS) \
+top-finish: top-route
+	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_3_route.odb $(TOP_SDC) $(TILE_VIEWS) \
 	  $(call stage_scripts,xe_top,finish.tcl,route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/finish.tcl
 
 top-gds: top-finish tile-gds

@@ -79,6 +79,24 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 693 at global route
      - 0
      - 471,265
+   * - tile-r4
+     - xe_tile
+     - GDS, sign-off run (FAIL on one antenna net)
+     - +0.222 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 402,254
+   * - top-r3b
+     - xe_top
+     - global route, stopped
+     - +0.056 (after the tree)
+     - 0
+     - not reached
+     - 2,948 at global route
+     - not run
+     - 481,144 (after the tree)
 
 Records
 -------
@@ -89,6 +107,8 @@ Records
 - ``tile_r3.rst``: the setup margin after the tree and the antenna repair after routing. With its figures recorded in ``signoff.csv`` the same layout gives SIGNOFF PASS (28 checks passed, 6 not applicable).
 - ``top_r1.rst``: the top's first pass to GDS, its clock trunk and the checks across the levels.
 - ``top_r2.rst``: the top rebuilt with a 32-row band, the reset chain along the band and renamed trunk nets, and its first complete sign-off run.
+- ``tile_r4.rst``: the tile with its clock gates open in reset and its adders kept as prefix trees by one ABC pass with a delay target.
+- ``top_r3.rst``: the top on the tile of run r4, with the ECO stage on the routed database, a trial with the model memory's register beside its pins (r3b), and its sign-off run.
 - ``xe_top_routed.png``: the routed top with its clock nets (run top-r2).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

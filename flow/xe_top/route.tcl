@@ -11,7 +11,8 @@ set top_layer Metal5
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 30
 # The global router counts no capacity across the east model memory's supply
-# vias; runs have left 693 and 1,202 there, which detailed routing cleared.
+# vias. Run top-r2 left 693 there, which detailed routing cleared; run top-r3
+# left 1,202, and 32 shorts at tile 0's west edge.
 set overflow_limit 1500
 set repair_displacement {500 400}
 
@@ -20,9 +21,11 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 3
 set antenna_margin 10
 
-# detailed route, then the repairs against extracted parasitics
+# detailed route
 set route_iterations 64
-set routed_checkpoint 6_4_eco.odb
+
+# ECO on the routed database (make top-eco), outside the chain to GDS: its
+# routing of every net again did not converge in run top-r3
 set eco_setup_margin 0.05
 
 # fill
