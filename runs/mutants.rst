@@ -53,3 +53,27 @@ The tile's draw gives 93% and 90% (28 of 30, 18 of 20), with four survivors, all
      - Every sample that the input stage passes belongs to a burst that began with a burst start, so the count is never 0 at a valid sample that is not a burst start.
 
 These four are reachable only by a stream on the chain bus that the input stage never sends. The tile is tested where it stands, inside the top, so no test of the block can reach them, and they stay listed here as known survivors.
+
+Draws on the RTL with the clock gates open in reset (runs tile-r4 and top-r3)
+----------------------------------------------------------------------------
+
+The change added a reset term to the enable of every gate in the lanes, so the draws changed. The top's draw (run top-r3) leaves two survivors, the same two kinds as before under new numbers: 94 is the reset term of the loader's beat-register gate stuck at 1, and 108 is the flag latch's burst-start condition inverted (mutant 106 above). The tile's draw (run tile-r4) leaves four:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 52
+
+   * - Mutant
+     - Change
+     - Why no port of the block can show it
+   * - 29
+     - ``product_abort`` stuck at 0
+     - as mutant 28 of run tile-r3
+   * - 30, 100
+     - the burst-start condition of the flag latch inverted or stuck at 1
+     - as mutant 106 of the top
+   * - 92
+     - the reset term of lane 0's holding-register gate stuck at 1
+     - The gate is then always open, and the holding register loads again in every cycle. The serializer reads lane 0 in the first cycle after ``done``, when the register still holds the burst's sums, so its beats do not change. The same change in any other lane would be caught.
+
+Both draws pass their bars (sign-off ``mutants`` check).

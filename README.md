@@ -2,28 +2,28 @@
 
 Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG13G2. It takes the channelizer's corner-turned stream of eight stations and one 64-channel sub-band, forms all 36 baselines, rotates each by its delay model's phase per channel, and integrates the products into six accumulator banks at one input vector per cycle on a 117.5 MHz compute clock. A host loads the delay models through an AHB-Lite slave on a 75 MHz fabric clock, and completed integrations leave on a three-slot visibility stream. The block is built as six copies of one hardened tile (`xe_tile`) and a top (`xe_top`) with eight SRAMs.
 
-![xe_top after routing (run top-r2)](runs/xe_top_routed.png)
+![xe_top after routing (run top-r3)](runs/xe_top_routed.png)
 
-The design is **not signed off**. The tile gives SIGNOFF PASS on its own (run tile-r3). The top is routed, filled and streamed to GDS (run top-r2), and its first complete sign-off run ends in SIGNOFF FAIL: 23 checks pass, DRC with the extra rules among them, and 8 fail (slack, electrical, gatesim, structure, crossings, lvs, levels, record). The skew over both levels is 0.785 ns against 0.7 ns, and the outline is 5.25:1. Every known miss is listed in `signoff/pending`.
+The design is **not signed off**. The tile's sign-off run ends in SIGNOFF OPEN (run tile-r4): 27 checks pass and one antenna net is listed as open. The top is routed, filled and streamed to GDS (run top-r3), and its sign-off run ends in SIGNOFF FAIL: detailed routing left 44 violations at tile 0's west edge, one of which shorts a signal to both supplies over the tile, and the clock skew, hold on the visibility chain and electrical limits at the model memories miss. Every known miss is listed in `signoff/pending`. The RTL is complete and is not expected to change for these misses, which lie in the top's floorplan, routing and clock balancing.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.074 ns (sign-off); top −0.474 ns in the flow's extraction, met in the partial sign-off timing | tile-r3, top-r2 |
-| Fabric clock | 13.333 ns | met in the flow's report | top-r1 |
-| Hold, slow and fast | no negative slack | tile +0.081 ns (sign-off); top −0.036 ns at the fast corner in the flow, met in the partial sign-off timing | tile-r3, top-r2 |
+| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.222 ns (sign-off); top −0.097 ns (sign-off, the synchronized reset into tile 2), +0.034 ns flat across both levels | tile-r4, top-r3, `make check-flat-timing` |
+| Fabric clock | 13.333 ns | met (sign-off) | top-r3 |
+| Hold, slow and fast | no negative slack | tile +0.058 ns (sign-off); top −0.078 ns at the fast corner on the visibility chain (sign-off), −0.134 ns flat | tile-r4, top-r3 |
 | Throughput | 1 vector per cycle | 1.000 (workload run) | `make bench` |
-| Insertion, port to any flop | at most 4.6 ns | 2.98 to 3.77 ns at the slow corner over every flop of both levels, extracted | top-r2, `make check-clock-tree` |
-| Skew, every flop of both levels | at most 0.7 ns | 0.785 ns slow (over the limit), 0.401 ns fast, extracted | top-r2, `make check-clock-tree` |
-| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | constrained; early sign-off passes on both levels | `make early` |
-| Outline | about 3.5:1 | 5.25:1 (5,219.52 × 994.14 um) | top-r2 |
-| Starting utilization | 58% tile, 52% top | 57.7% tile; whole top 35.6% (bands widened to 32 rows) | tile-p1, top-r2 |
-| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r1, `make check-channels` |
-| Static IR drop per rail | 1.5% per level | tile 0.06% with ideal supplies at its Metal5 pins; top not measured | tile-r3 |
-| Cells | tile 18,000, top 11,000 | tile 17,232, top 10,272 (without buffers and ties) | `make synth` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 100% and 100%; top 30 of 30 and 18 of 20, tile 28 of 30 and 18 of 20 | `make function`, runs/mutants.rst |
-| DRC and LVS | clean | tile clean (0 markers); top not run | tile-r3 |
+| Insertion, port to any flop | at most 4.6 ns | 3.36 to 4.44 ns at the slow corner over every flop of both levels, extracted | top-r3, `make check-clock-tree` |
+| Skew, every flop of both levels | at most 0.7 ns | 1.083 ns slow (over the limit), within the limit fast, extracted | top-r3, `make check-clock-tree` |
+| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing except the hold misses above; port skew 0.655 ns at the `vis_*` registers against sign-off's 0.5 | top-r3 |
+| Outline | about 3.5:1 | 4.97:1 (5,219.52 × 1,050.84 um, 5.48 mm²) | top-r3 |
+| Starting utilization | 58% tile, 52% top | 57.7% tile; whole top 35.4% (bands of 32 rows) | tile-r4, top-r3 |
+| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r3, `make check-channels` |
+| Static IR drop per rail | 1.5% per level | tile and top pass sign-off's `ir` check | tile-r4, top-r3 |
+| Cells | tile 18,000, top 11,000 | tile 20,061, top 10,909 (without buffers and ties) | `make synth` |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r4, top-r3, runs/mutants.rst |
+| DRC and LVS | clean | tile clean; top LVS finds a supply short through one signal | tile-r4, top-r3 |
 
 ## Use
 
@@ -38,6 +38,8 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make early` | constraints of both levels before routing |
 | `make check-floorplan` | the placed databases against the floorplan and scan targets |
 | `make route`, `make gds`, `make views` | the back end of the tile, and its views for the top |
+| `make top-gds` | the top to GDS |
+| `make top-eco` | repairs and rerouting on the top's routed database against extracted parasitics (outside the chain to GDS; see runs/top_r3.rst) |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks (hours; outside CI) |
 | `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels |
 
