@@ -81,13 +81,22 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 471,265
    * - tile-r4
      - xe_tile
-     - GDS, sign-off run (FAIL on one antenna net)
+     - GDS, sign-off run (OPEN on one antenna net)
      - +0.222 (sign-off)
      - 0 (sign-off)
      - +0.058 (sign-off)
      - 0
      - 0
      - 402,254
+   * - top-r3
+     - xe_top
+     - GDS, sign-off run (FAIL)
+     - −0.097 (sign-off)
+     - −0.097 (sign-off)
+     - −0.078 (sign-off)
+     - 1,202 at global route
+     - 44 (router); sign-off DRC clean, 2 shorts
+     - 486,849
    * - top-r3b
      - xe_top
      - global route, stopped
@@ -109,6 +118,6 @@ Records
 - ``top_r2.rst``: the top rebuilt with a 32-row band, the reset chain along the band and renamed trunk nets, and its first complete sign-off run.
 - ``tile_r4.rst``: the tile with its clock gates open in reset and its adders kept as prefix trees by one ABC pass with a delay target.
 - ``top_r3.rst``: the top on the tile of run r4, with the ECO stage on the routed database, a trial with the model memory's register beside its pins (r3b), and its sign-off run.
-- ``xe_top_routed.png``: the routed top with its clock nets (run top-r2).
+- ``xe_top_routed.png``: the routed top (run top-r3).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

@@ -49,7 +49,7 @@ Global routing had no overflow. The detailed router reached 0 violations, and th
     [INFO ANT-0002] Found 1 net violations.
     route violations 0, antenna rounds 5
 
-Sign-off (``signoff run signoff/xe_tile.toml --record``) passed 26 checks and failed ``antenna`` on that net (``out_data[51]`` on Metal3 into the east port's delay cell, ratio 1,153 against 200). It is listed in ``signoff/pending``. The record check wrote the new figures to ``runs/signoff.csv``.
+Sign-off (``signoff run signoff/xe_tile.toml --record``) passed 26 checks and failed ``antenna`` on that net (``out_data[51]`` on Metal3 into the east port's delay cell, ratio 1,153 against 200). It is listed in ``signoff/pending``. The record check wrote the new figures to ``runs/signoff.csv``. A second run with the row listed ends in SIGNOFF OPEN: 27 checks passed and ``antenna`` open.
 
 .. list-table::
    :header-rows: 1

@@ -55,3 +55,54 @@ Trial r3b: the model memory's register beside its pins
 A copy of the run moved the 128 bits of ``u_model_mem.held`` after global placement to the edge of the loader column, each beside its memory's read-data pin. Global routing then left 2,948 overflow, most of it on the register's outputs and on the chain bus, which now crossed the east memory as well. The trial was stopped there and the change was not kept.
 
 A quick global route without the clock tree tested the supply vias over the model memories instead. With the via arrays between Metal4 and TopMetal1 cut to one cut each (``add_pdn_connect -max_rows 1 -max_columns 1``), the overflow over the east memory fell from 338 to 185, and the power grid check still found every shape connected. This is not in the flow yet.
+
+Sign-off
+--------
+
+``signoff run signoff/xe_top.toml -j 8 --record`` judged the final database. The checks that failed on run top-r2 for reasons outside the layout now pass: ``gatesim`` (22 of 22 runs from random starts, on the synthesized and the final netlist), ``structure`` and ``crossings`` with their new entries, and ``record``, which wrote the top's figures to ``runs/signoff.csv``. The verdict is SIGNOFF FAIL with 24 checks passed, among them DRC, antenna, grid, IR drop (0.082% on VDD, 0.066% on VSS) and power (32.4 mW), and ``levels`` open because the tile's own run is open. The model memory's read path, the removal check at the reset synchronizer and the fanout of the gated trees' roots no longer miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - Check
+     - Result
+     - Cause
+   * - slack
+     - setup −0.097 ns (``func``, slow), hold −0.078 ns (fast), 17 endpoints
+     - setup: the synchronized reset into tile 2's ``rst_n``, which now also opens the lanes' clock gates; hold: the visibility chain from station 1 to station 2, whose clocks arrive 0.3 ns apart
+   * - clocks
+     - port skew 0.655 ns at the ``vis_*`` registers against 0.5
+     - the east end's taps arrive late (see the clock tree below)
+   * - electrical
+     - 42 slew, 18 capacitance and 1 fanout misses at the worst corner and mode
+     - the east model memory's tied BIST inputs and read-data pins, and the scan enable at station 5
+   * - routing, lvs
+     - 12 shorts on Metal5 and a supply short through ``response_data[23]``
+     - the detailed router's 44 violations at tile 0's west edge
+   * - drc
+     - passes, 3 of 3 items, with the extra rules (76 minutes)
+     - the SRAMs are checked as black boxes and density is not checked, by sign-off's own notes
+
+Project checks
+--------------
+
+``make project-checks`` with the final databases and both levels' extracted SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - four-state reset
+     - PASS (792 samples)
+   * - scan chains and shift
+     - PASS: four chains of 4,716 to 4,722 flops through the tiles, 4,829 ``clk`` and 85 ``fclk`` flops in the top, every synchronizer's first stage followed by its second, 264 pattern bits through each chain without error
+   * - tile channels
+     - PASS
+   * - clock tree
+     - FAIL: insertion 3.355 to 4.437 ns and skew 1.083 ns at the slow corner; 1.733 to 2.401 ns and 0.667 ns at the fast corner
+   * - flat timing
+     - FAIL: setup +0.034 ns at the slow corner; hold −0.134 ns at the fast corner on the visibility chain and −0.087 ns on tile 2's result bus; every tile hop met (hold +0.492 ns)
+
+Not checked on this layout: the strict antenna deck, and the ECO stage's result, which was not completed.

@@ -4,7 +4,7 @@ Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG
 
 ![xe_top after routing (run top-r3)](runs/xe_top_routed.png)
 
-The design is **not signed off**. The tile's sign-off run ends in SIGNOFF OPEN (run tile-r4): 27 checks pass and one antenna net is listed as open. The top is routed, filled and streamed to GDS (run top-r3), and its sign-off run ends in SIGNOFF FAIL: detailed routing left 44 violations at tile 0's west edge, one of which shorts a signal to both supplies over the tile, and the clock skew, hold on the visibility chain and electrical limits at the model memories miss. Every known miss is listed in `signoff/pending`. The RTL is complete and is not expected to change for these misses, which lie in the top's floorplan, routing and clock balancing.
+The design is **not signed off**. The tile's sign-off run ends in SIGNOFF OPEN (run tile-r4): 27 checks pass and one antenna net is listed as open. The top is routed, filled and streamed to GDS (run top-r3), and its sign-off run ends in SIGNOFF FAIL with 24 checks passed, DRC among them: detailed routing left 44 violations at tile 0's west edge, one of which shorts a signal to both supplies over the tile, and the clock skew, hold on the visibility chain and electrical limits at the model memories miss. Every known miss is listed in `signoff/pending`. The RTL is complete and is not expected to change for these misses, which lie in the top's floorplan, routing and clock balancing.
 
 ## Targets
 
@@ -20,10 +20,10 @@ The design is **not signed off**. The tile's sign-off run ends in SIGNOFF OPEN (
 | Outline | about 3.5:1 | 4.97:1 (5,219.52 × 1,050.84 um, 5.48 mm²) | top-r3 |
 | Starting utilization | 58% tile, 52% top | 57.7% tile; whole top 35.4% (bands of 32 rows) | tile-r4, top-r3 |
 | Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r3, `make check-channels` |
-| Static IR drop per rail | 1.5% per level | tile and top pass sign-off's `ir` check | tile-r4, top-r3 |
+| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.082% (sign-off, worst rail) | tile-r4, top-r3 |
 | Cells | tile 18,000, top 11,000 | tile 20,061, top 10,909 (without buffers and ties) | `make synth` |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r4, top-r3, runs/mutants.rst |
-| DRC and LVS | clean | tile clean; top LVS finds a supply short through one signal | tile-r4, top-r3 |
+| DRC and LVS | clean | tile clean; top DRC clean, LVS finds a supply short through one signal | tile-r4, top-r3 |
 
 ## Use
 
