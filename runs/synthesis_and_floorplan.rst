@@ -46,3 +46,5 @@ The west end's width is set by the two upright model SRAMs (64.36 um each) and t
 After scan replacement the tile rises to 66.7% and after placement with repair to 69.1% (scan adds 45,099 um², 16%).
 
 Run top-r2 later widened the band to 32 rows, which makes the die 5,219.52 × 994.14 um (5.25:1). The reason is given in that run's record.
+
+Run tile-r4 later changed the mapping to one ABC pass with a delay target, which keeps the lanes' adders as prefix trees. The tile then synthesizes to 20,061 cells without buffers and ties (313,358 um²) and the top's own logic to 10,909; the tile is 790.08 × 703.08 um and the die 5,219.52 × 1,050.84 um (4.97:1). The reason is given in that run's record.
