@@ -159,6 +159,7 @@ each tile copy the tile's parasitics with ``read_spef -path``. Extracted
 parasitics are named by ``TILE_SPEF`` and ``TOP_SPEF``, in which ``CORNER``
 stands for ``slow`` or ``fast``. Without them, ``scripts/write_netlist.tcl``
 writes an estimate from each database's placement, which serves both corners.
+``make signoff`` passes each level's extracted ``6_final.spef``.
 A net that crosses a tile's edge is annotated in two parts, the top's up to
 the tile's pin and the tile's beyond it, so OpenSTA counts its driver as
 partly annotated.
