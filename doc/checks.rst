@@ -96,6 +96,13 @@ with 0011 0101 and continues with 256 pseudo-random bits, and it must appear at
 ``scan_out`` after exactly as many ``clk`` or ``fclk`` edges as the chain has
 flops.
 
+The check was seen to fail on a broken chain. In a copy of the routed tile's
+netlist (run tile-r4) the scan enable of chain 1's last flop was tied to 0, so
+that the chain's structure stays whole but the flop takes its functional input
+in shift. 142 of the 264 bits of chain 1 came out wrong and the check failed. A
+copy with a buffer on chain 1 turned into an inverter passed, with the chain
+reported as inverted, as it should.
+
 .. list-table::
    :header-rows: 1
    :widths: 14 22 20 44
