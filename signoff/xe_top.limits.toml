@@ -67,3 +67,7 @@ against = "mean"
 [[goal]]
 figure = "bench_vectors_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 5485000
