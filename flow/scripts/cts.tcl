@@ -4,6 +4,7 @@ read_constraints
 set_layers_and_rc
 set held_ports {}
 set delayed_ports {}
+set port_delay_diode ""
 source $::env(FLOW_DIR)/$level/cts.tcl
 
 # a buffer at every port
@@ -50,13 +51,35 @@ foreach pattern $delayed_ports {
     }
     foreach iterm [$buffer getITerms] {
       if {[$iterm isInputSignal]} {
+        set buffer_iterm $iterm
         set buffer_input [get_pins [$buffer getName]/[[$iterm getMTerm] getName]]
       }
     }
     insert_buffer -buffer_cell $port_delay_cell -load_pins $buffer_input -location [list $x $y] \
       -buffer_name port_delay
+
+    # The long net ends on the delay cell's small gate, and a diode that the
+    # antenna repair places later can land too far away to protect it.
+    if {$port_delay_diode ne ""} {
+      foreach iterm [[$buffer_iterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set delay_cell [$iterm getInst]
+        }
+      }
+      foreach iterm [$delay_cell getITerms] {
+        if {[$iterm isInputSignal]} {
+          set long_net [$iterm getNet]
+        }
+      }
+      set diode [odb::dbInst_create $block [[ord::get_db] findMaster $port_delay_diode] \
+        port_diode_[$delay_cell getName]]
+      $diode setLocation [ord::microns_to_dbu [expr {$x - 2.0}]] [ord::microns_to_dbu $y]
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $long_net
+    }
   }
 }
+global_connect
 repair_design
 detailed_placement
 estimate_parasitics -placement

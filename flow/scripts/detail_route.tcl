@@ -19,5 +19,9 @@ while {[check_antennas -report_file $build/reports/route_antenna.rpt] && $round 
 
 set violations [detailed_route_num_drvs]
 puts "route violations $violations, antenna rounds $round"
+if {[check_antennas -report_file $build/reports/route_antenna.rpt]} {
+  write_db $build/6_3_route_antenna.odb
+  error "antenna violations left after $round rounds, see route_antenna.rpt"
+}
 
 write_db $build/6_3_route.odb

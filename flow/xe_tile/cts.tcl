@@ -15,6 +15,7 @@ set held_ports {scan_en}
 # east pin gives most of it, and hold repair adds the rest.
 set delayed_ports {out_* scan_out*}
 set port_delay_cell sg13g2_dlygate4sd3_1
+set port_delay_diode sg13g2_antennanp
 
 # repair
 # The lanes' adders read about 0.2 ns better after the tree than once routed
