@@ -43,7 +43,8 @@ early: tile-gplace top-synth ci-tile-views
 ci: model cases-check function ci-flow early
 
 # the project's own checks across the levels
-.PHONY: check-reset check-scan check-channels check-clock-tree check-flat-timing project-checks
+.PHONY: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
+  check-topmetal2-cases check-pin-order pin-order project-checks
 
 check-reset:
 	scripts/four_state_sim.sh
@@ -62,7 +63,47 @@ check-flat-timing:
 	TILE_DB=$(TILE)/$(TILE_FINAL) TOP_DB=$(TOP)/$(TOP_FINAL) TILE_SPEF=$(TILE_SPEF) TOP_SPEF=$(TOP_SPEF) \
 	  scripts/flat_sta.sh flat_timing
 
-project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing
+TOPMETAL2_CHECK := klayout -b -r scripts/check_topmetal2.py
+TOPMETAL2_CASES := $(BUILD_ROOT)/checks/topmetal2-cases
+
+check-topmetal2:
+	status=0; \
+	$(TOPMETAL2_CHECK) -rd gds=$(TILE)/6_final.gds -rd top=xe_tile \
+	  -rd report=$(BUILD_ROOT)/checks/topmetal2/xe_tile.rpt || status=1; \
+	$(TOPMETAL2_CHECK) -rd gds=$(TOP)/6_final.gds -rd top=xe_top \
+	  -rd report=$(BUILD_ROOT)/checks/topmetal2/xe_top.rpt || status=1; \
+	exit $$status
+
+# the check's exit status on each case must match its folder: pass 0, fail 1, error 2
+check-topmetal2-cases:
+	klayout -b -r tests/cases/topmetal2/make_cases.py -rd out=$(TOPMETAL2_CASES)
+	status=0; \
+	for expected in pass:0 fail:1 error:2; do \
+	  folder=$(TOPMETAL2_CASES)/$${expected%:*}; \
+	  ls $$folder/*.gds > /dev/null || status=1; \
+	  for gds in $$folder/*.gds; do \
+	    name=$$(basename $$gds .gds); \
+	    verdict=$$(set -o pipefail; $(TOPMETAL2_CHECK) -rd gds=$$gds -rd top=$$name -rd report=$$folder/$$name.rpt | tail -1); \
+	    result=$$?; \
+	    [ $$result = $${expected#*:} ] || { verdict="$$verdict (exit $$result, expected $${expected#*:})"; status=1; }; \
+	    echo "$${expected%:*}/$$name: $$verdict"; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "topmetal2 cases: PASS"; else echo "topmetal2 cases: FAIL"; exit 1; fi
+
+# the committed pin order tables against the final databases, and their regeneration
+check-pin-order:
+	status=0; \
+	DB=$(TILE)/6_final.odb $(OPENROAD) scripts/pin_order.tcl || status=1; \
+	DB=$(TOP)/6_final.odb $(OPENROAD) scripts/pin_order.tcl || status=1; \
+	exit $$status
+
+pin-order:
+	WRITE=1 DB=$(TILE)/6_final.odb $(OPENROAD) scripts/pin_order.tcl
+	WRITE=1 DB=$(TOP)/6_final.odb $(OPENROAD) scripts/pin_order.tcl
+
+project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
+  check-pin-order
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 .PHONY: signoff
@@ -74,12 +115,23 @@ signoff: tile-gds tile-views top-gds
 	  TILE_SPEF=$(TILE)/6_final.spef TOP_SPEF=$(TOP)/6_final.spef || status=1; \
 	exit $$status
 
-# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlist, constraints and pin order
+# hand-off views: GDS, LEF, Liberty and SPEF for each corner, netlists, constraints and pin order
 .PHONY: handoff tile-handoff top-views top-handoff
 
+handoff_inputs = $(addprefix $(BUILD_ROOT)/$(1)/,6_final.odb 6_final.gds views/$(1).lef \
+  $(foreach corner,slow typ fast,views/$(1)_$(corner).lib views/$(1)_$(corner).spef)) \
+  flow/scripts/load.tcl flow/scripts/handoff.tcl flow/scripts/handoff_sdc.tcl scripts/pin_order.tcl flow/$(1)/design.tcl
+
+# the constraints take one openroad session for each corner and mode
+handoff_command = sh -c 'rm -rf "$${BUILD_DIR:?}/handoff" && \
+  for corner in slow typ fast; do for mode in func shift; do \
+  HANDOFF_CORNER=$$corner HANDOFF_MODE=$$mode $(OPENROAD) flow/scripts/handoff_sdc.tcl || exit 1; done; done && \
+  WRITE=1 DB="$$BUILD_DIR/6_final.odb" PINS="$$BUILD_DIR/handoff/pins" $(OPENROAD) scripts/pin_order.tcl && \
+  $(OPENROAD) flow/scripts/handoff.tcl'
+
 tile-handoff: tile-gds tile-views
-	$(STAGE) xe_tile handoff handoff/xe_tile.pins $(TILE)/6_final.odb $(TILE_SDC) flow/scripts/load.tcl flow/scripts/handoff.tcl -- \
-	  env SDC_FILE=$(TILE_SDC) $(OPENROAD) flow/scripts/handoff.tcl
+	$(STAGE) xe_tile handoff handoff/README.rst $(call handoff_inputs,xe_tile) $(TILE_SDC) -- \
+	  env SDC_FILE=$(TILE_SDC) $(handoff_command)
 
 top-views: top-finish
 	$(STAGE) xe_top views views/xe_top_fast.lib $(TOP)/6_final.odb $(TOP_SDC) $(TILE_VIEWS) \
@@ -87,7 +139,7 @@ top-views: top-finish
 	  'for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
 
 top-handoff: top-gds top-views
-	$(STAGE) xe_top handoff handoff/xe_top.pins $(TOP)/6_final.odb $(TOP_SDC) flow/scripts/load.tcl flow/scripts/handoff.tcl -- \
-	  env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/handoff.tcl
+	$(STAGE) xe_top handoff handoff/README.rst $(call handoff_inputs,xe_top) $(TOP_SDC) $(TILE_VIEWS) -- \
+	  env SDC_FILE=$(TOP_SDC) $(handoff_command)
 
 handoff: tile-handoff top-handoff

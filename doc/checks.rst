@@ -6,7 +6,8 @@ times in a row along the top, and the top holds the banks, the bridge and the
 tiles' neighbours. The sign-off run judges each level on its own, so the parts
 of the design that exist only when the levels meet are checked here: the
 tiles' hops and channels, the scan chains through the tiles, and the clock
-tree and timing across both levels. A reset check on the RTL completes the set.
+tree and timing across both levels. A reset check on the RTL and a TopMetal2
+spacing check on each level's GDS complete the set.
 
 Every check prints a verdict line with ``PASS`` or ``FAIL`` and exits
 non-zero on failure. A check that cannot run (a missing tool, file or result, a
@@ -29,6 +30,10 @@ root, and their results go to ``build/checks/``.
      - ``scripts/flat_sta.sh clock_tree_report``
    * - flat timing
      - ``scripts/flat_sta.sh flat_timing``
+   * - TopMetal2 spacing
+     - ``klayout -b -r scripts/check_topmetal2.py -rd gds=... -rd top=... -rd report=...``
+   * - pin order
+     - ``DB=build/xe_top/6_final.odb openroad -no_init -exit scripts/pin_order.tcl``
 
 Reset in four-state simulation
 ------------------------------
@@ -224,3 +229,133 @@ on any negative slack or on a group with no constrained path.
 
 The worst path of each group is written in full to
 ``build/checks/flat/flat_timing/MODE_CORNER.rpt``.
+
+TopMetal2 spacing
+-----------------
+
+TopMetal2 belongs to the chip, and neither level draws on it. The check still
+measures the PDK's rule TM2.bR on each level's final GDS, power straps and
+rings included, so that a change which draws there is caught.
+``make check-topmetal2`` runs ``scripts/check_topmetal2.py`` in KLayout on
+``6_final.gds`` of ``xe_tile`` and ``xe_top`` and writes
+``build/checks/topmetal2/LEVEL.rpt``.
+
+The layer is taken from the PDK's KLayout layer properties
+(``TopMetal2.drawing``, 134/0) and the three values of the rule from the PDK's
+DRC settings (``TM2_bR``, ``TM2_bR_w``, ``TM2_bR_cr``). The top cell is
+flattened and its TopMetal2 polygons are counted and merged. The wide part of
+the layer is what survives sizing down and back up by half the width limit.
+The separation from every line to the wide part is measured with projection
+metrics, so a narrow line beside a wide one is caught as well as two wide
+lines. Shapes on the other TopMetal2 purposes (pin, filler, text and so on)
+are counted and listed but not measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20
+
+   * - Figure
+     - Limit
+   * - space between facing edges
+     - at least 5 um
+   * - width of at least one of the lines
+     - above 5 um
+   * - parallel run of the facing edges
+     - above 50 um
+
+Shielding is turned off in the separation check, because the edges of a wide
+line coincide with those of its own wide part and would hide it from a wide
+neighbour. The PDK's own formulation of the rule keeps shielding on, and in
+KLayout 0.30.8 it reports nothing for two 6 um lines 4 um apart. The script
+exits with 1 on a violation and with 2 when the GDS, the cell, the PDK's files
+or the report cannot be read or written. A level with no TopMetal2 shape passes
+only when its top cell holds shapes on other layers, so an empty file fails.
+
+``make check-topmetal2-cases`` writes the cases of
+``tests/cases/topmetal2/make_cases.py`` into
+``build/checks/topmetal2-cases/`` and expects exit status 0, 1 or 2 from the
+check according to each case's folder. The lines of every case sit in a placed
+subcell, so the check must flatten to see them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 14
+
+   * - Case
+     - TopMetal2 lines (um)
+     - Verdict
+   * - ``wide_narrow``
+     - 6 wide and 3 wide, 4 apart over 60
+     - FAIL
+   * - ``wide_wide``
+     - 6 wide and 6 wide, 4 apart over 60
+     - FAIL
+   * - ``run_51``
+     - 6 wide and 3 wide, 4 apart over 51
+     - FAIL
+   * - ``ring_strap``
+     - 10 wide ring, 3 wide strap 4 inside it over 160
+     - FAIL
+   * - ``gap_5p2``, ``gap_5``
+     - 6 wide and 3 wide, 5.2 or 5 apart over 60
+     - PASS
+   * - ``run_40``, ``run_50``
+     - 6 wide and 3 wide, 4 apart over 40 or 50
+     - PASS
+   * - ``offset_40``
+     - 6 wide and 6 wide, 4 apart over 40
+     - PASS
+   * - ``width_5``
+     - 5 wide and 3 wide, 4 apart over 60
+     - PASS
+   * - ``narrow_lines``
+     - 3 wide and 3 wide, 2 apart over 100
+     - PASS
+   * - ``no_topmetal2``
+     - none, with shapes on Metal5 and the boundary
+     - PASS
+   * - ``empty``
+     - an empty top cell
+     - FAIL (2)
+
+Every case gave its verdict. Each failing case reported one violation with a
+gap of 4.000 um and the expected run. With shielding turned on in a copy of the
+script, ``wide_wide`` passed and the cases target failed. A missing,
+truncated or non-GDS file and a wrong cell name each ended with exit status 2.
+
+On the reference databases both levels passed with no TopMetal2 shape on any
+purpose. ``xe_tile`` holds shapes on 25 layers and ``xe_top`` on 36. The check
+took 2.5 s on the tile and 3.2 s on the top, KLayout's start included.
+
+Pin order
+---------
+
+The neighbours of each level build against the pin order tables in
+``doc/pins/`` (see *Integration notes*, Pin order). ``scripts/pin_order.tcl``
+reads a level's database (``DB``) in OpenROAD, lays out the table of each of
+its four edges as ``make pin-order`` writes it, and compares every line with
+the committed file, the comment line with the die size included. It fails on
+any differing line, on a missing table and on a table of the level for an edge
+that does not exist, and prints the first five differing lines of each table
+with the committed line above the database's. A signal port whose pin is not
+exactly one shape touching exactly one die edge fails as well. ``PINS`` names
+another folder of tables. ``make check-pin-order`` runs the check on
+``6_final.odb`` of both levels and is part of ``make project-checks``.
+
+The check was seen to fail on a changed table. In a copy of ``doc/pins/`` the
+centre of ``ant_data[30]`` in ``xe_top_west.csv`` was moved north by one Metal3
+track, from 910.140 to 910.560 um, and the copy was compared with the final
+database of run top-r3:
+
+.. code-block:: text
+
+     xe_top_west.csv line 40
+       table:    ant_data,30,Metal3,0.600,910.560,0.300
+       database: ant_data,30,Metal3,0.600,910.140,0.300
+     xe_top_west.csv: 1 of 85 lines differ
+   pin order: FAIL (xe_top, tables in ... missing, extra or different from ...: 1)
+
+A missing database, a folder without tables and an extra table
+(``xe_tile_top.csv``) failed too. The unchanged tables passed against the final
+databases of runs tile-r4 and top-r3, with 292 and 408 signal pins. The check
+takes under a second for each level.

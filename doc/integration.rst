@@ -16,10 +16,40 @@ Hand-off views
      - ``make tile-gds``, ``make top-gds`` (``6_final.gds``)
    * - LEF abstracts, and Liberty and SPEF for the slow, typical and fast corners, one openroad session per corner
      - ``make tile-views``, ``make top-views`` (``views/``)
-   * - Verilog netlist, pin order of every edge (pin, edge, layer, offset), constraints
+   * - all of the above, Verilog netlists with and without supply pins, constraints of each mode and corner, pin order of every edge
      - ``make handoff`` (``handoff/``)
 
-One constraints file serves both modes, and the variable ``SIGNOFF_MODE`` selects ``func`` or ``shift``. The views are extracted with the platform's single set of RC rules, so the three SPEF files are equal and only the cell libraries differ between corners. Every view is built from committed files and none is committed. The top's views have not yet been built from a signed-off top.
+``make handoff`` gathers the views of each level into ``handoff/`` and writes a ``README.rst`` there that lists the files and marks as estimates the figures that rest on the abstracts of the SRAMs and the tile. The netlist without supply pins leaves out fill and decap cells, and the one with supply pins holds every cell.
+
+The constraints are the project's SDC read as sign-off reads it and written again by ``write_sdc``, so they need neither ``SIGNOFF_MODE`` nor the repository. Every port delay refers to the clock pin of the register nearest the mean clock arrival, and that register changes with the corner, so each of ``func`` and ``shift`` is written for every corner. On the final databases of runs tile-r4 and top-r3 the twelve files equal line for line the constraints that sign-off's timing wrote out, apart from that register and the way the 20 fF output load is written (0.020 here, in pF). Sign-off picked registers whose clock arrives up to 6.2 ps away from the ones picked here. Read back in OpenROAD, every file gives the same worst and total slacks, setup and hold, as the project's SDC in its mode and corner.
+
+The views are extracted with the platform's single set of RC rules, so the three SPEF files are equal apart from their date line and only the cell libraries differ between corners. Sign-off extracts and times with its own settings (its SPEF files scale capacitance by 1.12 at the slow corner and by 0.88 at the fast corner), so timing of the hand-off files in OpenROAD does not repeat its figures. For the databases above the tile's worst setup slack at the slow corner in ``func`` is +0.375 ns against sign-off's +0.222 ns, and the top's worst hold slack at the fast corner is -0.134 ns against -0.078 ns. The sign-off figures are the judged ones.
+
+Every view is built from committed files and none is committed. The top's views have not yet been built from a signed-off top.
+
+Pin order
+---------
+
+The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The committed tables come from the final databases of runs tile-r4 and top-r3.
+
+Each file starts with a comment line that names its generator and gives the die size, followed by the column names. The pins are listed in order along the edge, from south to north on the west and east edges and from west to east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Column
+     - Content
+   * - ``port``
+     - port name without its bit index
+   * - ``bit``
+     - bit index, empty for a single-bit port
+   * - ``layer``
+     - metal layer of the pin
+   * - ``x_um``, ``y_um``
+     - centre of the pin from the die's lower left corner, in um
+   * - ``width_um``
+     - width of the pin along the edge, in um
 
 Clocks and resets
 -----------------

@@ -41,7 +41,10 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make top-gds` | the top to GDS |
 | `make top-eco` | repairs and rerouting on the top's routed database against extracted parasitics (outside the chain to GDS; see runs/top_r3.rst) |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks (hours; outside CI) |
-| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels |
+| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing and the pin order tables |
+| `make check-topmetal2-cases` | the TopMetal2 check on its bad inputs, each of which must give its expected verdict |
+| `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists, resolved constraints and pin order of both levels, into `build/LEVEL/handoff/` |
+| `make pin-order`, `make check-pin-order` | the pin order tables in `doc/pins/` from the final databases, and their check |
 
 The flow writes into `build/`, which is never committed. `THREADS` (default 4) and `SEED` pin the tools' thread count and seed.
 
