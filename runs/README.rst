@@ -97,6 +97,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 1,202 at global route
      - 44 (router); sign-off DRC clean, 2 shorts
      - 486,849
+   * - tile-r5
+     - xe_tile
+     - GDS, sign-off run (PASS)
+     - +0.298 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 402,559
    * - top-r3b
      - xe_top
      - global route, stopped
@@ -117,6 +126,7 @@ Records
 - ``top_r1.rst``: the top's first pass to GDS, its clock trunk and the checks across the levels.
 - ``top_r2.rst``: the top rebuilt with a 32-row band, the reset chain along the band and renamed trunk nets, and its first complete sign-off run.
 - ``tile_r4.rst``: the tile with its clock gates open in reset and its adders kept as prefix trees by one ABC pass with a delay target.
+- ``tile_r5.rst``: the tile with a diode at every east port delay cell, and its passing sign-off run.
 - ``top_r3.rst``: the top on the tile of run r4, with the ECO stage on the routed database, a trial with the model memory's register beside its pins (r3b), and its sign-off run.
 - ``xe_top_routed.png``: the routed top (run top-r3).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
