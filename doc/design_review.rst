@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -137,3 +137,23 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The tile has no ``test_mode`` pin.
      - structure check of the tile's netlist
+   * - W1
+     - The top's regions are sized on the netlist before scan replacement. The scan flops add 24% of area, so at 34 rows the bands start at 52 to 62% and the model column at 64% before any tree, repair or hold cell, and band 5 would need 41 rows at 52% after scan.
+     - serious
+     - No change to the basis. The 52% is the starting utilization of the synthesized netlist, as the tile's 58% is. With 41 rows the die would be 5,091 × 1,085 um (5.52 mm²), over the top's die-area goal of 5.485 mm². The bands get 34 rows, two more than run top-r3's, which routed in the bands at 63 to 79% after routing. Each region's placed utilization is reported by the floorplan check.
+     - floorplan check's region utilization and the routing of run top-r4
+   * - W2
+     - The ``ant_*`` ports were placed in ascending bit order from the south, while tile 0's ``in_data[0]`` is its northernmost data pin, so every bit of the antenna bus crossed the others through the input stage (10,235 um of vertical travel against 8,212 um).
+     - minor
+     - The antenna and scan inputs are placed in the order of the tile 0 pins that they feed.
+     - floorplan of run top-r5
+   * - W3
+     - The reset budget quoted 1.71 ns for the tile's ``rst_n`` requirement, while the tile's slow view asks for 2.35 to 2.42 ns, and the 4.8 ns allowance did not follow from the figures given.
+     - minor
+     - The budget is restated from the tile view's release requirement. Tile 5's direct tap leaves about +1.6 ns on run top-r3's trunk.
+     - sign-off recovery and setup at ``u_tile*/rst_n``, slow corner
+   * - W4
+     - Four figures of the Floorplan section did not match the script: the west end's width from its cells (197.1 um, not 194.8), the halo above and below a macro (4.8 um, not 10.08), the 80 pins brought down the input column (41 of them are the model bus from the loader), and the single via cut per crossing (two Via4 cuts and one TopVia1 cut).
+     - minor
+     - The specification is corrected, and the script's width formula now uses the memories' height rather than their top edge.
+     - reading of the floorplan log of run top-r5

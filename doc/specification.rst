@@ -136,6 +136,11 @@ Resets
 
 ``frst_n`` is the fabric's HRESETn, which the fabric releases on an ``fclk`` edge, so it has no synchronizer and is timed like an AHB input. It clears the slave and drops the request. The compute side completes an access that it has already taken and drops its acknowledge when it sees the request low. The fabric side's acknowledge synchronizer is set by ``frst_n``, so after the release the slave accepts the address phase in the first cycle but holds ``hreadyout`` low until it has seen the acknowledge low.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The synchronized reset leaves the synchronizer in the west end and runs east along the band on a trunk of ``sg13g2_buf_16``, at least one a column, built by the same script as the clock trunk. Each column has two taps. One feeds the local tree of the station's registers, which the flow's electrical repair builds. The other, an ``sg13g2_buf_8`` beside the tile's ``rst_n`` pin, drives that pin alone. The tile's slow timing view asks for the release of ``rst_n`` 2.42 ns before the clock at the pin (tile run r5), because the reset also opens the lanes' clock gates. With the taps padded to one mean arrival, a tile's clock pin stands the middle of the tile's own insertion (1.19 ns, tile run r5) before the synchronizer's clock, so the reset must reach the farthest tile within 8.51 − 2.42 − 0.26 − 1.19 ≈ 4.6 ns of the synchronizer's clock edge, against about 3.0 ns for the synchronizer's output, the trunk across the die and the tap.
+
 Minimum reset lengths
 ~~~~~~~~~~~~~~~~~~~~~
 
@@ -172,6 +177,8 @@ Clocking
    * - skew between the clock pins of neighbouring tiles
      - at most 0.3 ns
 
+The taps are padded twice with ``sg13g2_buf_2`` in front of the tap buffer. After the tree is built they are padded against placement estimates, and after global routing again against the global routes' parasitics, so that the routed tree meets the skew with one detailed routing. A tap is padded while the mean slow-corner arrival over its flops lies more than 0.06 ns before the latest tap's. A tile's flops count with the middle of the tile's own insertion range, which its timing view gives. Hold is repaired after the second padding on the same parasitics, with a margin of 0.1 ns.
+
 Every tile hop crosses a channel between separately built trees. Its hold margin at the fast corner comes from the hop's own wire across the tile and from the hold requirements on the tile's chain ports, derived in *Timing constraints*. The insertion cap forbids a later clock as a cure.
 
 Floorplan
@@ -194,11 +201,37 @@ Floorplan
      - along the south under the tiles
      - a logic band under each tile, then its bank, mirrored so that its pins face north
 
-The bank (784.48 × 191.34 um) sets the tile pitch. The tile is 790.08 um wide and the channels 10.08 um, a pitch of 800.16 um. The tile's height follows from its synthesized cell area at 58% utilization: 313,387 um² of cells need a core of 540,322 um², 184 rows of 3.78 um, so the tile is 790.08 × 703.08 um. The west end is 388.32 um wide, set by the two model SRAMs standing rotated with their pins toward the loader, and a 20 um east margin beside tile 5 carries its ``scan_out`` nets to the ports. The band under each tile has 32 rows (121 um). Sized at 52% from the cells that keep a station's name after synthesis, it would have 25 rows, but those are only the station's registers, and with 25 rows the band reached 83% after hold repair and the stations' logic spread into the next band west (run top-r2).
+The bank (784.48 × 191.34 um) sets the tile pitch. The tile is 790.08 um wide and the channels 10.08 um, a pitch of 800.16 um. The tile's height follows from its synthesized cell area at 58% utilization: 313,387 um² of cells need a core of 540,322 um², 184 rows of 3.78 um, so the tile is 790.08 × 703.08 um. A 20 um east margin beside tile 5 carries its ``scan_out`` nets to the ports.
 
-The die is therefore 5,219.52 × 1,050.84 um (5.48 mm²), an aspect of 4.97:1. The 3.5:1 outline of the plan would need a die about 1,491 um tall at this width, which leaves a tile about 1,144 um tall at 35% utilization. Utilization and the row order are kept and the aspect is listed as open.
+The top's regions are sized at 52% from the cells that each region holds. After flat synthesis only registers keep a module's name, so every other cell is counted with the region of the nearest register, gate or macro pin in its fan-out (``flow/xe_top/regions.tcl``). A station's band thus carries the whole of its logic, not only its registers.
 
-Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Region
+     - Cells (um²)
+     - Seeded by
+   * - band k
+     - 39,527 to 48,160
+     - station k's registers, gates and bank, tile k's south pins, and for band 5 the ``vis_*`` registers and outputs
+   * - model
+     - 17,181
+     - the model memory, loader and register file, the compute side's host registers
+   * - input
+     - 10,690
+     - the input stage, the chain registers, the reset synchronizer and tile 0's chain inputs
+   * - bridge
+     - 7,907
+     - the AHB-Lite slave, the request and response registers and the synchronizers of the handshake
+
+Each band also holds its share of the 1,500 hold delay cells that the banks' inputs need (250 ``sg13g2_dlygate4sd3_1`` per band). The largest band (band 5) then needs 34 rows of 3.78 um (128.52 um).
+
+The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 250 um across the west end. The ``ant_*`` ports enter there on the west edge in the order of the tile 0 pins that they feed, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4 at half their capacity: 39 from the input stage and, when it does not cross memory B, the 41-bit model bus from the loader, 38.40 um for the 80 pins. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's own cells, 35,778 um², need 197.1 um of width at 52% with the two memories, less than the 250.08 um that the memories and the two columns take, so the columns set the width. The regions are sized on the synthesized netlist, as the tile's 58% is; scan replacement then adds about 24% to every region.
+
+The die is therefore 5,081.28 × 1,058.40 um (5.38 mm²), an aspect of 4.80:1. The 3.5:1 outline of the plan would need a die about 1,452 um tall at this width, which leaves a tile about 1,097 um tall at 37% utilization. Utilization and the row order are kept and the aspect is listed as open.
+
+Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5, but never over a tile: a routing obstruction on Metal5 covers every tile, so that no top net can meet a tile's straps. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
 
 Size
 ----

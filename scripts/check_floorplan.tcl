@@ -131,6 +131,59 @@ if {!$placed} {
   }
 }
 
+# Utilization by region of a placed top: the cells whose centre lies in the west
+# end or in the band under each tile, fill left out, over the rows there.
+if {$placed && $level eq "xe_top"} {
+  set tile_boxes {}
+  set bank_top 0.0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "xe_tile"} {
+      lappend tile_boxes [box_um [$inst getBBox]]
+    } elseif {[string match RM_IHPSG13_1P_512x64* $master]} {
+      set bank_top [expr {max($bank_top, [lindex [box_um [$inst getBBox]] 3])}]
+    }
+  }
+  set tile_boxes [lsort -real -index 0 $tile_boxes]
+  set band_bottom $bank_top
+  set band_top [tcl::mathfunc::min {*}[lmap box $tile_boxes {lindex $box 1}]]
+  set regions [list west [list 0 0 [lindex $tile_boxes 0 0] 1e9]]
+  foreach box $tile_boxes index {0 1 2 3 4 5} next [lrange $tile_boxes 1 end] {
+    set east [expr {$next eq "" ? [lindex $box 2] : [lindex $next 0]}]
+    lappend regions band$index [list [lindex $box 0] $band_bottom $east $band_top]
+  }
+  foreach {name region} $regions {
+    lassign $region rx0 ry0 rx1 ry1
+    set cell_area 0.0
+    foreach inst $cells {
+      if {[regexp {^sg13g2_(fill|decap)_} [[$inst getMaster] getName]]} {
+        continue
+      }
+      lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+      set x [expr {($x0 + $x1) / 2}]
+      set y [expr {($y0 + $y1) / 2}]
+      if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
+        set cell_area [expr {$cell_area + ($x1 - $x0) * ($y1 - $y0)}]
+      }
+    }
+    set row_area 0.0
+    foreach row [$block getRows] {
+      lassign [box_um [$row getBBox]] x0 y0 x1 y1
+      set dx [expr {min($x1, $rx1) - max($x0, $rx0)}]
+      set dy [expr {min($y1, $ry1) - max($y0, $ry0)}]
+      if {$dx > 0 && $dy > 0} {
+        set row_area [expr {$row_area + $dx * $dy}]
+      }
+    }
+    if {$row_area <= 0} {
+      fail "region $name has no rows"
+      continue
+    }
+    puts [format "region %-6s cells %9.0f um2 on rows of %9.0f um2: %.1f%%" $name $cell_area $row_area \
+      [expr {100.0 * $cell_area / $row_area}]]
+  }
+}
+
 # macros: inside the die, on the grid, apart, turned as planned
 set grid [um [$tech getManufacturingGrid]]
 set orientations {xe_tile {R0} RM_IHPSG13_1P_512x64_c2_bm_bist {MX} RM_IHPSG13_1P_64x64_c2_bm_bist {R90 R270}}

@@ -100,6 +100,39 @@ proc add_path {name points in_net} {
 # a buffer at every port
 buffer_ports -inputs -outputs
 
+# A tie cell on a macro pin goes beside the pin: the placer had left some of the
+# model memories' BIST ties hundreds of microns away (run top-r3). The tree's
+# legalization below moves them into the nearest row.
+set moved_ties 0
+foreach inst [$block getInsts] {
+  if {![regexp {^sg13g2_tie(lo|hi)$} [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set macro [$load getInst]
+      if {$load eq $iterm || ![[$macro getMaster] isBlock]} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      set box [$macro getBBox]
+      set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+        0 { set x [expr {[$box xMin] - [[$inst getMaster] getWidth]}] }
+        1 { set x [$box xMax] }
+        2 { set y [expr {[$box yMin] - [[$inst getMaster] getHeight]}] }
+        3 { set y [$box yMax] }
+      }
+      $inst setLocation $x $y
+      incr moved_ties
+    }
+  }
+}
+puts "tie cells beside macro pins: $moved_ties"
+
 # columns: a tile with the bank under it, from west to east
 set tiles [lsort -real -index 0 [lmap tile [instances_of xe_tile] {
   list [lindex [pin_location [$tile findITerm clk]] 0] $tile
@@ -179,9 +212,15 @@ while {[llength $nets]} {
 if {[llength $reset_buffers]} {
   remove_buffers {*}$reset_buffers
 }
+# A tile's rst_n has a tap of its own beside the pin: behind a station's local
+# tree it arrived too late for the lanes' clock-gate enables (run top-r3).
 set reset_groups [dict create]
 foreach iterm $reset_sinks {
-  dict lappend reset_groups [column_of [lindex [pin_location $iterm] 0]] $iterm
+  set column [column_of [lindex [pin_location $iterm] 0]]
+  if {[[[$iterm getInst] getMaster] getName] eq "xe_tile"} {
+    set column tile_$column
+  }
+  dict lappend reset_groups $column $iterm
 }
 
 lassign [pin_location $driver] root_x root_y
@@ -199,6 +238,10 @@ for {set column 0} {$column < $columns} {incr column} {
   if {[dict exists $reset_groups $column]} {
     lassign [centroid [dict get $reset_groups $column]] x y
     dict set reset_taps $column [add_buffer rst_tap_$column $trunk_buffer $x $y $net]
+  }
+  if {[dict exists $reset_groups tile_$column]} {
+    lassign [centroid [dict get $reset_groups tile_$column]] x y
+    dict set reset_taps tile_$column [add_buffer rst_tap_tile$column $tap_buffer $x $y $net]
   }
 }
 dict for {column iterms} $reset_groups {

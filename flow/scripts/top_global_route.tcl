@@ -6,9 +6,21 @@ set_layers_and_rc
 source $::env(FLOW_DIR)/$level/cts.tcl
 source $::env(FLOW_DIR)/$level/route.tcl
 
-set_routing_layers -signal $signal_layers -clock $clock_layers
+set_routing_layers -signal $global_signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
+}
+set_global_routing_layer_adjustment $global_blocked_layer 1.0
+
+# No top net may route over a tile, where the tile's supply straps stand on
+# Metal5, so Metal5 is obstructed over every tile.
+set block [ord::get_db_block]
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "xe_tile"} {
+    set box [$inst getBBox]
+    odb::dbObstruction_create $block $metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  }
 }
 
 # The global router sees no free layer over the east model memory, where the
@@ -32,12 +44,28 @@ if {$overflow > $overflow_limit} {
 estimate_parasitics -global_routing
 report_stage grt_first $overflow
 
-# Repair against the routes. Wire buffers that land on routes over the tiles
-# and memories, or beside the ports outside the core, go to the nearest row
-# first, since no legal site lies within the placer's search from there.
-repair_design
+# Repair against the routes. The scan enable is held at 0 in func, where
+# repair_design passes over it, so its case is lifted for the repair and shift's
+# load on it is buffered too.
+foreach port $held_ports {
+  unset_case_analysis [get_ports $port]
+}
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+foreach port $held_ports {
+  set_case_analysis 0 [get_ports $port]
+}
+
+# The clock taps again, now on the global routes, and hold on the same wires.
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/scripts/clock_taps.tcl
+pad_clock_taps grt $build/reports/grt_clock_taps.rpt
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin $hold_margin
+
+# Wire buffers that land on routes over the tiles and memories, or beside the
+# ports outside the core, go to the nearest row first, since no legal site lies
+# within the placer's search from there.
 global_route -start_incremental -allow_congestion
-set block [ord::get_db_block]
 set rows [lmap row [$block getRows] {$row getBBox}]
 set spans [dict create]
 foreach row $rows {
@@ -95,6 +123,18 @@ repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $an
 global_connect
 check_antennas -report_file $build/reports/grt_antenna.rpt
 check_placement -verbose -report_file_name $build/reports/check_placement_grt.rpt
+
+# detailed routing stays on the signal layers
+set blocked_guides 0
+foreach net [$block getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq $global_blocked_layer} {
+      odb::dbGuide_destroy $guide
+      incr blocked_guides
+    }
+  }
+}
+puts "guides removed from $global_blocked_layer: $blocked_guides"
 
 estimate_parasitics -global_routing
 check_constraints

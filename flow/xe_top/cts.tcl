@@ -17,6 +17,9 @@ set cts_buffer_distance 100
 set pad_buffer sg13g2_buf_2
 set pad_tolerance 0.06
 
+# inputs held by case analysis in func
+set held_ports {scan_en}
+
 # antenna diodes at the tiles' pins
 set antenna_diode sg13g2_antennanp
 

@@ -25,22 +25,12 @@ proc index_of {inst} {
   return $index
 }
 
-# the own cells: each station's logic goes to the band under its tile, the rest to the west end
+# area of each region's own cells
+source $::env(FLOW_DIR)/xe_top/regions.tcl
 set utilization 0.52
-set band_area [dict create]
-set west_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock]} {
-    continue
-  }
-  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-  if {[regexp {^u_station(\d+)\.} [$inst getName] -> index]} {
-    set previous [expr {[dict exists $band_area $index] ? [dict get $band_area $index] : 0.0}]
-    dict set band_area $index [expr {$previous + $area}]
-  } else {
-    set west_area [expr {$west_area + $area}]
-  }
+set region_area [region_areas [cell_regions]]
+dict for {region area} $region_area {
+  puts [format "region %-7s %9.0f um2" $region $area]
 }
 
 # tiles along the north, banks under them, a band of logic between
@@ -56,18 +46,15 @@ set margin [expr {21 * $site_width}]
 set channel [expr {21 * $site_width}]
 set east_margin [expr {42 * $site_width}]
 set halo [expr {10 * $site_width}]
-
-# Only a station's registers keep its name after flat synthesis, so the area
-# above misses its logic, and the clock tree and the SRAMs' hold cells come on
-# top. With 25 rows the band stood at 70% after placement and 83% after hold
-# repair, and global routing overflowed around it. 32 rows routed.
-set band_min_rows 32
-set loader_width 120.0
-set input_min_width 120.0
-
 set pitch [expr {$tile_width + $channel}]
-set band_rows $band_min_rows
-dict for {index area} $band_area {
+
+# Each band holds its station's logic and its share of the hold delay cells that
+# the banks' inputs need (1,500 in all), at the top's utilization.
+set hold_cells_per_band 250
+lassign [master_size sg13g2_dlygate4sd3_1] delay_width delay_height
+set band_rows 0
+for {set index 0} {$index < 6} {incr index} {
+  set area [expr {[dict get $region_area band$index] + $hold_cells_per_band * $delay_width * $delay_height}]
   set band_rows [expr {max($band_rows, int(ceil($area / $utilization / $pitch / $row_height)))}]
 }
 set band_height [expr {$band_rows * $row_height}]
@@ -79,15 +66,52 @@ set tile_y [expr {ceil(($band_y + $band_height + $halo) / $track_y) * $track_y}]
 set core_top [expr {$core_y + ceil(($tile_y + $tile_height - $core_y) / $row_height) * $row_height}]
 set die_height [expr {ceil(($core_top + $margin) / $row_height) * $row_height}]
 set core_height [expr {$core_top - $core_y}]
-if {$model_height + $halo > $core_height} {
+set model_top [expr {$core_y + $model_height + $halo}]
+if {$model_top > $core_top} {
   error "the upright model memories ($model_height um) do not fit the core height of $core_height um"
 }
 
-# west end: two upright model memories facing the loader between them, then the input stage
-set model_area [expr {2 * ($model_height + $halo) * ($model_width + 2 * $halo)}]
-set west_width [expr {($west_area / $utilization + $model_area) / $core_height}]
-set west_width [expr {max($west_width, 2 * ($model_width + 2 * $halo) + $loader_width + $input_min_width)}]
-set west_width [expr {ceil($west_width / $site_width) * $site_width}]
+# West end, from west to east: memory A with its pins east, the model column
+# with the memories' logic, memory B with its pins west, and the input column
+# beside tile 0. Above the memories lie the bridge, under its pins, and the
+# input stage, between the antenna pins and tile 0.
+# The model column holds the model region at the top's utilization over the
+# memories' height.
+# Rows keep a channel's width from every macro, so a memory takes its width and
+# two channels.
+set model_column [expr {ceil([dict get $region_area model] / $utilization / $model_height / $site_width) * $site_width}]
+set model_slot [expr {$model_width + 2 * $channel}]
+
+# The input column carries tile 0's chain inputs that lie below the memories'
+# top down from the input stage, one vertical track each on Metal2 and Metal4
+# at half their capacity.
+set low_inputs 0
+foreach mterm [[[ord::get_db] findMaster xe_tile] getMTerms] {
+  if {[regexp {^(in_|scan_in)} [$mterm getName]]} {
+    foreach mpin [$mterm getMPins] {
+      set box [lindex [$mpin getGeometry] 0]
+      if {$tile_y + [microns [$box yMin]] < $model_top} {
+        incr low_inputs
+      }
+    }
+  }
+}
+set track_x 0.48
+set input_column [expr {ceil($low_inputs * 2 * $track_x / 2 / $site_width) * $site_width}]
+
+# The west end must also hold the input and bridge regions at the top's
+# utilization; it widens the input column if the columns and the area above the
+# memories fall short.
+set west_cells [expr {[dict get $region_area model] + [dict get $region_area input] + [dict get $region_area bridge]}]
+set west_width [expr {2 * $model_slot + $model_column + $input_column}]
+set needed [expr {($west_cells / $utilization + 2 * $model_slot * ($model_top - $core_y)) / $core_height}]
+if {$needed > $west_width} {
+  set input_column [expr {$input_column + ceil(($needed - $west_width) / $site_width) * $site_width}]
+  set west_width [expr {2 * $model_slot + $model_column + $input_column}]
+}
+# Tiles and memories stand on the routing grid, so that their pins meet the
+# top's tracks.
+set west_width [expr {ceil($west_width / $site_width - 1e-9) * $site_width}]
 set core_x $margin
 set tile_x [expr {$core_x + $west_width}]
 set core_right [expr {$tile_x + 6 * $tile_width + 5 * $channel + $east_margin}]
@@ -97,8 +121,9 @@ initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y $core_right $core_top]
 make_grid_tracks
-puts [format "die %.2f x %.2f um (aspect %.2f), west end %.2f um for %.0f um2, band %d rows, tile pitch %.2f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $west_width $west_area $band_rows $pitch]
+puts [format "die %.2f x %.2f um (%.0f um2, aspect %.2f), west end %.2f um (model column %.2f, input column %.2f for %d pins), band %d rows, tile pitch %.2f um" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $west_width $model_column \
+  $input_column $low_inputs $band_rows $pitch]
 
 # macros
 foreach tile $tiles {
@@ -113,8 +138,8 @@ foreach bank $banks {
   place_macro -macro_name [$bank getName] -location [list $x $core_y] -orientation MX -exact
 }
 
-# R90 turns the pins east and R270 west, toward the loader between the two memories
-set model_x [list $core_x [expr {$core_x + $model_width + 2 * $halo + $loader_width}]]
+# R90 turns the pins east and R270 west, toward the model column between them
+set model_x [list $core_x [expr {$core_x + ceil(($model_width + 2 * $channel + $model_column) / $site_width) * $site_width}]]
 foreach model $models x $model_x orientation {R90 R270} {
   place_macro -macro_name [$model getName] -location [list $x $core_y] -orientation $orientation -exact
 }
@@ -165,10 +190,38 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# west, above the model memories, with clk in the middle
-set west [lsort -dictionary $west]
-set west [linsert $west [expr {[llength $west] / 2}] clk]
-place_column $west [expr {$pin_depth / 2}] [expr {$core_y + $model_height + $halo}] $core_top Metal3
+# West, above the model memories. The antenna bus and the tiles' scan inputs
+# come in the order of the tile 0 pins that they feed, from the south, so that
+# they run straight through the input stage. The clock and the other test
+# inputs come first, nearest the strip.
+set tile_master [[ord::get_db] findMaster xe_tile]
+proc tile_pin_y {tile_master name} {
+  set mterm [$tile_master findMTerm $name]
+  if {$mterm eq "NULL"} {
+    return ""
+  }
+  return [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] yMin]
+}
+lappend west clk
+set first {clk rst_n test_mode scan_en}
+set fed {}
+foreach name [lsort -dictionary $west] {
+  if {$name in $first} {
+    continue
+  }
+  set twin [regsub {^ant_} [regsub {^ant_epoch$} $name ant_commit] in_]
+  set y [tile_pin_y $tile_master $twin]
+  if {$y eq ""} {
+    lappend first $name
+  } else {
+    lappend fed [list $y $name]
+  }
+}
+set ordered [concat $first [lmap entry [lsort -integer -index 0 $fed] {lindex $entry 1}]]
+if {[llength $ordered] != [llength $west]} {
+  error "west pins: [llength $ordered] placed of [llength $west]"
+}
+place_column $ordered [expr {$pin_depth / 2}] $model_top $core_top Metal3
 
 # East, beside the band, on Metal3 and Metal5 by turns. No route can turn
 # vertically over a bank, so a pin beside one could only be reached through the
@@ -188,10 +241,11 @@ foreach name $east layer [lrepeat [llength $east] Metal3 Metal5] {
   set y [expr {$y + $track_y}]
 }
 
-# north, above the west end
+# north, above the bridge, which lies over the memories and the model column
 set north [lsort -dictionary $north]
-set pitch [snap_down [expr {$west_width / ([llength $north] + 1)}] $site_width]
-set x [snap [expr {$core_x + $west_width / 2 - $pitch * ([llength $north] - 1) / 2.0}] $site_width]
+set bridge_width [expr {2 * $model_slot + $model_column}]
+set pitch [snap_down [expr {$bridge_width / ([llength $north] + 1)}] $site_width]
+set x [snap [expr {$core_x + $bridge_width / 2 - $pitch * ([llength $north] - 1) / 2.0}] $site_width]
 foreach name $north {
   place_pin -pin_name $name -layer Metal2 -location [list $x [expr {$die_height - $pin_depth / 2}]] \
     -pin_size [list $pin_width $pin_depth] -force_to_die_boundary

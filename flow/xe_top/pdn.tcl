@@ -70,6 +70,9 @@ add_pdn_stripe -grid banks -layer Metal5 -width $strap_width -pitch $bank_pitch 
 add_pdn_connect -grid banks -layers {Metal4 Metal5}
 add_pdn_connect -grid banks -layers {Metal5 TopMetal1}
 
-# model memories: the rows' TopMetal1 straps pass over and drop onto the bands
+# Model memories: the rows' TopMetal1 straps pass over and drop onto the bands.
+# The bands run east to west under Metal5, and a full via array at each
+# crossing would close most of Metal5 over the memory to signals, so each
+# crossing gets one cut.
 define_pdn_grid -macro -name models -cells RM_IHPSG13_1P_64x64_c2_bm_bist -grid_over_boundary
-add_pdn_connect -grid models -layers {Metal4 TopMetal1}
+add_pdn_connect -grid models -layers {Metal4 TopMetal1} -max_rows 1 -max_columns 1

@@ -7,3 +7,6 @@ set scan_chains {
   {fclk scan_in[5] scan_out[5]}
 }
 set synchronizer_pattern {*u_sync*.stage1*}
+
+# before global placement, the model memories' read register
+source $::env(FLOW_DIR)/xe_top/preplace.tcl
