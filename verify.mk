@@ -102,8 +102,20 @@ pin-order:
 	WRITE=1 DB=$(TILE)/6_final.odb $(OPENROAD) scripts/pin_order.tcl
 	WRITE=1 DB=$(TOP)/6_final.odb $(OPENROAD) scripts/pin_order.tcl
 
+# the top's feed points for sign-off's IR analysis, from the final database
+.PHONY: power-sources check-power-sources
+
+power-sources:
+	DB=$(TOP)/6_final.odb OUT=signoff/xe_top.power.toml $(OPENROAD) scripts/power_sources.tcl
+
+check-power-sources:
+	mkdir -p $(BUILD_ROOT)/checks
+	DB=$(TOP)/$(TOP_FINAL) OUT=$(BUILD_ROOT)/checks/xe_top.power.toml $(OPENROAD) scripts/power_sources.tcl
+	if diff -q signoff/xe_top.power.toml $(BUILD_ROOT)/checks/xe_top.power.toml; then \
+	  echo "power sources: PASS"; else echo "power sources: FAIL (make power-sources)"; exit 1; fi
+
 project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
-  check-pin-order
+  check-pin-order check-power-sources
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 .PHONY: signoff

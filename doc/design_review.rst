@@ -145,15 +145,15 @@ The plan was reviewed twice against the requirements before the RTL was written,
    * - W2
      - The ``ant_*`` ports were placed in ascending bit order from the south, while tile 0's ``in_data[0]`` is its northernmost data pin, so every bit of the antenna bus crossed the others through the input stage (10,235 um of vertical travel against 8,212 um).
      - minor
-     - The antenna and scan inputs are placed in the order of the tile 0 pins that they feed.
-     - floorplan of run top-r5
+     - The antenna and scan inputs were placed in the order of the tile 0 pins that they feed in runs top-r5 and top-r7. Both lost setup in the west end (−0.64 and −0.44 ns in the flow, −1.05 ns in sign-off) and port skew at the ``vis_*`` registers, so the released layout keeps run top-r4's ascending order, whose bus routed without a violation.
+     - runs top-r4, top-r5 and top-r7
    * - W3
      - The reset budget quoted 1.71 ns for the tile's ``rst_n`` requirement, while the tile's slow view asks for 2.35 to 2.42 ns, and the 4.8 ns allowance did not follow from the figures given.
      - minor
      - The budget is restated from the tile view's release requirement. Tile 5's direct tap leaves about +1.6 ns on run top-r3's trunk.
      - sign-off recovery and setup at ``u_tile*/rst_n``, slow corner
    * - W4
-     - Four figures of the Floorplan section did not match the script: the west end's width from its cells (197.1 um, not 194.8), the halo above and below a macro (4.8 um, not 10.08), the 80 pins brought down the input column (41 of them are the model bus from the loader), and the single via cut per crossing (two Via4 cuts and one TopVia1 cut).
+     - Four figures of the Floorplan section did not match the script: the west end's width from its cells (the script's 197.1 um, not 194.8), the halo above and below a macro (4.8 um, not 10.08), the 80 pins brought down the input column (41 of them are the model bus from the loader), and the single via cut per crossing (two Via4 cuts and one TopVia1 cut).
      - minor
-     - The specification is corrected, and the script's width formula now uses the memories' height rather than their top edge.
-     - reading of the floorplan log of run top-r5
+     - The specification is corrected. The script's formula counts the memories' slots up to their top edge rather than over their height, which overstates the width needed, but the columns set the width here, so the released layout keeps the formula it was built with.
+     - reading of the floorplan log of run top-r4

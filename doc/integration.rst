@@ -3,6 +3,138 @@ Integration notes
 
 Cotabato-XE is delivered as one hard macro, ``xe_top``, which contains six placed copies of the hardened tile ``xe_tile`` and eight SRAMs. The channelizer abuts its west edge, the readout engine its east edge, and the fabric reaches its AHB-Lite slave from the north above the west end.
 
+Outline and keep-outs
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - ``xe_top`` outline
+     - 5,081.28 × 1,058.40 um, origin at the lower left corner
+   * - ``xe_tile`` outline
+     - 790.08 × 703.08 um, placed six times in one row along the north, 10.08 um apart
+   * - layers used by the block
+     - Metal1 to Metal5 for signals and supply, TopMetal1 for supply straps over the whole die
+   * - layers left to the chip
+     - TopMetal2 over the whole die; nothing of the block is drawn on it
+   * - pins
+     - west (``clk``, ``rst_n``, ``ant_*``, ``scan_*``, ``test_mode``) on Metal3; east (``vis_*``, ``scan_out``) on Metal3 and Metal5 by turns, beside the logic band; north (``fclk``, ``frst_n``, AHB-Lite) on Metal2, above the west end
+
+The chip must not route over the block on Metal1 to TopMetal1. The block's own grid, rows and macros reach to 10.08 um of every edge, and its pins are 1.2 um deep from the die edge.
+
+Supply and TopMetal2
+--------------------
+
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, VDD and VSS alternating across the whole die on a 14.4 um pitch, so each net has one strap every 14.4 um (351 VDD and 352 VSS straps). The chip must cross them with its own TopMetal2 grid and drop vias onto every strap of the same net at each crossing.
+
+Sign-off's IR analysis assumes TopMetal2 straps running east to west over the block, one net every 100 um, VDD first at 100 um above the die's lower edge (VDD at y = 100, 300, …, 900 um and VSS at y = 200, 400, …, 1,000 um). The top is fed at every crossing of those straps with its TopMetal1 straps of the same net, 1,755 points on VDD and 1,760 on VSS (``signoff/xe_top.power.toml``, written by ``make power-sources``). A chip grid at that pitch or finer, with its own drop to these points kept within the chip's share, meets the analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Level
+     - Budget of the 3% per rail
+     - Static drop
+     - Run
+   * - ``xe_tile``, fed at its Metal5 straps
+     - 1.5%
+     - 0.056% (0.67 mV)
+     - tile-r5
+   * - ``xe_top`` with the tiles as their own runs state, fed at the points above
+     - 1.5%
+     - 0.073% (0.87 mV)
+     - run top-r4
+
+The two drops add, so the block takes about 0.13% of the 3% per rail and leaves the rest to the chip's TopMetal2 grid and package. The power of the tiles enters the top's analysis only as their own run states it, so the top's figure is an estimate. The SRAMs' supply pins are their Metal4 bands, joined to the grid by the top's macro grids, and their power is the Liberty model's.
+
+Clocks and port budgets
+-----------------------
+
+``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics (run top-r4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock
+     - Insertion, slow
+     - Skew, slow
+     - Skew, fast
+   * - ``clk`` to every flop of both levels (limit 4.6 ns and 0.7 ns)
+     - 3.591 to 4.253 ns
+     - 0.662 ns
+     - 0.316 ns
+   * - ``fclk`` to the bridge's 85 flops
+     - 0.677 to 0.810 ns
+     - 0.134 ns
+     - 
+
+The channelizer, the readout and the fabric must clock their interface registers with the same insertion as this block, because every port budget counts from the mean clock arrival at the port registers (``at_mean_arrival``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Ports
+     - Budget outside the block
+     - Reference
+   * - ``ant_*`` inputs
+     - 3.4 ns maximum, 0 ns minimum input delay
+     - mean ``clk`` arrival at the input registers
+   * - ``vis_*`` outputs
+     - 4.3 ns maximum, 0 ns minimum output delay
+     - mean ``clk`` arrival at the output registers
+   * - AHB-Lite and ``frst_n``
+     - 6.0 ns input and output delay
+     - mean ``fclk`` arrival at the port registers
+   * - every port in ``shift`` (25 MHz)
+     - 12 ns input and output delay
+     - as above
+   * - uncertainty
+     - 0.26 ns setup, 0.05 ns hold, every clock and mode
+     - 
+
+Test
+----
+
+``test_mode`` and ``scan_en`` are static in operation and must be held at 0. In shift both are 1, both clocks run at 25 MHz, and ``test_mode`` bypasses the ``rst_n`` synchronizer so that ``rst_n`` drives the compute reset directly. Every flop is a scan flop, and every clock gate opens on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 50
+
+   * - Chain
+     - Clock
+     - Flops
+     - Path
+   * - 0 to 3
+     - ``clk``
+     - 4,716 to 4,722
+     - ``scan_in[k]`` on the west edge, through tiles 0 to 5 in the direction of the data, to ``scan_out[k]`` on the east edge
+   * - 4
+     - ``clk``
+     - 4,829
+     - the top's own ``clk`` flops, stitched by location
+   * - 5
+     - ``fclk``
+     - 85
+     - the bridge's ``fclk`` flops
+
+No chain ends on a synchronizer's first stage. The chains are checked by the project's scan shift simulation on the final netlists.
+
+What the block leaves unchecked
+-------------------------------
+
+- The SRAMs are the kit's macros. Sign-off's DRC and LVS treat them as black boxes, and their layout in the kit has empty bit-cell arrays.
+- Sign-off's DRC does not check density. The block has no fill of its own beyond filler cells.
+- The kit's antenna deck counts a driver that only a higher metal joins. The stricter copy of the deck that would catch antennas at the tiles' pins in the top was not run.
+- The hand-off SPEF files are extracted with the platform's single set of rules and differ from the parasitics that sign-off extracts and judges (see *Hand-off views*).
+- Items still open in sign-off are listed in ``signoff/pending`` with their figures.
+
 Hand-off views
 --------------
 
@@ -30,7 +162,7 @@ Every view is built from committed files and none is committed. The top's views 
 Pin order
 ---------
 
-The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The committed tables come from the final databases of runs tile-r4 and top-r3.
+The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The committed tables come from the final databases of runs tile-r5 and top-r4.
 
 Each file starts with a comment line that names its generator and gives the die size, followed by the column names. The pins are listed in order along the edge, from south to north on the west and east edges and from west to east on the north and south edges.
 

@@ -1,4 +1,4 @@
-include = "signoff/xe_top.limits.toml"
+include = ["signoff/xe_top.limits.toml", "signoff/xe_top.power.toml"]
 design = "designs/xe_top.json"
 
 # ci points this at views of the placed tile

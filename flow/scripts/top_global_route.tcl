@@ -6,11 +6,10 @@ set_layers_and_rc
 source $::env(FLOW_DIR)/$level/cts.tcl
 source $::env(FLOW_DIR)/$level/route.tcl
 
-set_routing_layers -signal $global_signal_layers -clock $clock_layers
+set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-set_global_routing_layer_adjustment $global_blocked_layer 1.0
 
 # No top net may route over a tile, where the tile's supply straps stand on
 # Metal5, so Metal5 is obstructed over every tile.
@@ -50,7 +49,7 @@ report_stage grt_first $overflow
 foreach port $held_ports {
   unset_case_analysis [get_ports $port]
 }
-repair_design -slew_margin $repair_margin -cap_margin $repair_margin
+repair_design
 foreach port $held_ports {
   set_case_analysis 0 [get_ports $port]
 }
@@ -123,18 +122,6 @@ repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $an
 global_connect
 check_antennas -report_file $build/reports/grt_antenna.rpt
 check_placement -verbose -report_file_name $build/reports/check_placement_grt.rpt
-
-# detailed routing stays on the signal layers
-set blocked_guides 0
-foreach net [$block getNets] {
-  foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] eq $global_blocked_layer} {
-      odb::dbGuide_destroy $guide
-      incr blocked_guides
-    }
-  }
-}
-puts "guides removed from $global_blocked_layer: $blocked_guides"
 
 estimate_parasitics -global_routing
 check_constraints

@@ -104,7 +104,7 @@ set input_column [expr {ceil($low_inputs * 2 * $track_x / 2 / $site_width) * $si
 # memories fall short.
 set west_cells [expr {[dict get $region_area model] + [dict get $region_area input] + [dict get $region_area bridge]}]
 set west_width [expr {2 * $model_slot + $model_column + $input_column}]
-set needed [expr {($west_cells / $utilization + 2 * $model_slot * ($model_top - $core_y)) / $core_height}]
+set needed [expr {($west_cells / $utilization + 2 * $model_slot * $model_top) / $core_height}]
 if {$needed > $west_width} {
   set input_column [expr {$input_column + ceil(($needed - $west_width) / $site_width) * $site_width}]
   set west_width [expr {2 * $model_slot + $model_column + $input_column}]
@@ -190,36 +190,23 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# West, above the model memories. The antenna bus and the tiles' scan inputs
-# come in the order of the tile 0 pins that they feed, from the south, so that
-# they run straight through the input stage. The clock and the other test
-# inputs come first, nearest the strip.
-set tile_master [[ord::get_db] findMaster xe_tile]
-proc tile_pin_y {tile_master name} {
-  set mterm [$tile_master findMTerm $name]
-  if {$mterm eq "NULL"} {
-    return ""
-  }
-  return [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] yMin]
-}
+# West, above the model memories, in the order of tile 0's chain inputs from
+# the south, so that the antenna bus runs straight through the input stage. The
+# clock and the test inputs come first, nearest the strip.
+set west_order {clk rst_n test_mode scan_en scan_in* ant_valid ant_data* ant_channel* ant_burst ant_epoch}
 lappend west clk
-set first {clk rst_n test_mode scan_en}
-set fed {}
-foreach name [lsort -dictionary $west] {
-  if {$name in $first} {
-    continue
-  }
-  set twin [regsub {^ant_} [regsub {^ant_epoch$} $name ant_commit] in_]
-  set y [tile_pin_y $tile_master $twin]
-  if {$y eq ""} {
-    lappend first $name
-  } else {
-    lappend fed [list $y $name]
+set ordered {}
+foreach pattern $west_order {
+  foreach name [lsort -dictionary $west] {
+    if {[string match $pattern $name] && $name ni $ordered} {
+      lappend ordered $name
+    }
   }
 }
-set ordered [concat $first [lmap entry [lsort -integer -index 0 $fed] {lindex $entry 1}]]
-if {[llength $ordered] != [llength $west]} {
-  error "west pins: [llength $ordered] placed of [llength $west]"
+foreach name $west {
+  if {$name ni $ordered} {
+    error "west pin $name has no place in the order"
+  }
 }
 place_column $ordered [expr {$pin_depth / 2}] $model_top $core_top Metal3
 

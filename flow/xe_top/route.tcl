@@ -3,29 +3,17 @@
 # no register, the trunk among them, stay on Metal4 and Metal5.
 set signal_layers Metal2-Metal5
 set clock_layers Metal4-Metal5
-
-# The global router lets a macro's obstructions on the layer below its top
-# routing layer block the top layer too. With Metal5 on top it saw no Metal5 over
-# the model memories, whose Metal4 is obstructed, and left about 200 overflow
-# there that detailed routing cleared (run top-r4). It therefore routes up to
-# TopMetal1, with no capacity on TopMetal1, and its few TopMetal1 guides at
-# Metal5 pins are removed before detailed routing.
-set global_signal_layers Metal2-TopMetal1
-set global_blocked_layer TopMetal1
+set bottom_layer Metal2
+set top_layer Metal5
 
 # Metal2 takes the cells' pin access and the banks' pins, so global routing
 # keeps most of it free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 30
-# Global routing of run top-r4 left 295 overflow over the model memories, which
-# detailed routing cleared in eight iterations. With the layer range above a
-# trial left about 90, at the memories' pin edges.
-set overflow_limit 300
-
-# Extracted wires read up to 17% more capacitance than the global routes at
-# the memories' pins (run top-r4: 75 fF against the 64 fF limit of a bank's
-# read data), so slew and capacitance are repaired with a margin there.
-set repair_margin 25
+# The global router counts no capacity across the east model memory's supply
+# vias. Run top-r2 left 693 there, which detailed routing cleared; run top-r3
+# left 1,202, and 32 shorts at tile 0's west edge.
+set overflow_limit 1500
 set repair_displacement {500 400}
 
 # antennas
