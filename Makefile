@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := all
 
-THREADS ?= 4
+THREADS ?= 8
 SEED ?= 1
 BUILD_ROOT ?= build
 TILE_JSON ?= designs/xe_tile.json
@@ -126,7 +126,7 @@ top-cts: top-place
 
 top-route: top-cts
 	$(STAGE) xe_top grt 6_2_grt.odb $(TOP)/6_1_cts.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,top_global_route.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/top_global_route.tcl
+	  $(call stage_scripts,xe_top,top_global_route.tcl clock_taps.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/top_global_route.tcl
 	$(STAGE) xe_top route 6_3_route.odb $(TOP)/6_2_grt.odb $(TILE_VIEWS) \
 	  $(call stage_scripts,xe_top,detail_route.tcl,route.tcl) -- $(OPENROAD) flow/scripts/detail_route.tcl
 

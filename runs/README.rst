@@ -97,15 +97,6 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 1,202 at global route
      - 44 (router); sign-off DRC clean, 2 shorts
      - 486,849
-   * - tile-r5
-     - xe_tile
-     - GDS, sign-off run (PASS)
-     - +0.298 (sign-off)
-     - 0 (sign-off)
-     - +0.058 (sign-off)
-     - 0
-     - 0
-     - 402,559
    * - top-r3b
      - xe_top
      - global route, stopped
@@ -115,6 +106,60 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 2,948 at global route
      - not run
      - 481,144 (after the tree)
+   * - tile-r5
+     - xe_tile
+     - GDS, sign-off run (PASS)
+     - +0.298 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 402,559
+   * - top-r4
+     - xe_top
+     - GDS, sign-off run (FAIL: electrical, 9 pins)
+     - +0.190 (sign-off)
+     - 0 (sign-off)
+     - +0.036 (sign-off)
+     - 295 at global route
+     - 0 (router), DRC clean
+     - 479,361
+   * - top-r5
+     - xe_top
+     - GDS, not signed off
+     - −0.640 (flow)
+     - −1.097 (flow)
+     - −0.019 (flow)
+     - 27 at global route
+     - 0 (router)
+     - 483,512
+   * - top-r6
+     - xe_top
+     - global route, equal to top-r5
+     - −0.313 (global route)
+     - −0.321
+     - +0.058
+     - 27 at global route
+     - not run
+     - 483,490
+   * - top-r7
+     - xe_top
+     - GDS, partial sign-off (no DRC)
+     - −1.048 (sign-off)
+     - −0.684 (flow)
+     - −0.016 (flow)
+     - 27 at global route
+     - 0 (router)
+     - 483,590
+   * - top-r3 ECO
+     - xe_top
+     - ECO on a copy of the routed database, not streamed
+     - +0.366
+     - 0
+     - −0.105
+     - not reported (incremental)
+     - 17 (router)
+     - 490,848
 
 Records
 -------
@@ -127,7 +172,10 @@ Records
 - ``top_r2.rst``: the top rebuilt with a 32-row band, the reset chain along the band and renamed trunk nets, and its first complete sign-off run.
 - ``tile_r4.rst``: the tile with its clock gates open in reset and its adders kept as prefix trees by one ABC pass with a delay target.
 - ``tile_r5.rst``: the tile with a diode at every east port delay cell, and its passing sign-off run.
+- ``top_r4.rst``: the top with its west end rebuilt from its data flow, regions sized from their cells and taps balanced on global routes, and its sign-off run.
+- ``top_r5.rst``: runs top-r5 to top-r7, which changed the antenna pins' order and global routing and lost setup in the west end.
 - ``top_r3.rst``: the top on the tile of run r4, with the ECO stage on the routed database, a trial with the model memory's register beside its pins (r3b), and its sign-off run.
+- ``top_r3_eco.rst``: the cause of DRT-1010 in the ECO stage (extraction in the editing session), and the stage rebuilt to route again only the nets that it changes, run on run top-r3's routed database.
 - ``xe_top_routed.png``: the routed top (run top-r3).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

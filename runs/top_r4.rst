@@ -154,3 +154,39 @@ Sign-off
      - 32.0
 
 The remaining slew misses are write-data nets of the model memories driven from buffers at the foot of the input column, 270 um from model memory B's pins, and the capacitance misses a bank's read data whose register stands 265 um from the pin. They need a buffer at the pins, which is an ECO on this database.
+
+ECO trials on this database
+---------------------------
+
+The ECO stage (``make top-eco``, rebuilt to route again only the nets that it changes, see the run record "Top run r3, ECO") was run twice on this run's routed database to mend the electrical misses. Neither result joined the chain to GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ECO 1: taps padded again, repair at 15% margin
+     - ECO 2: no padding, slew repaired at 30% margin
+   * - Cells added
+     - 52 pad buffers, 4 repair buffers, 343 hold buffers
+     - 11 repair buffers, 138 hold buffers
+   * - Nets routed again, kept
+     - 773, 20,414
+     - 325, 20,612
+   * - Kept nets that the router rewired
+     - 269, 72 of them clock nets
+     - 208, 73 of them clock nets
+   * - Router violations, antenna rounds
+     - 0, 1
+     - 0, 2
+   * - Hold WNS, fast, flow extraction (ns)
+     - −0.012
+     - −0.430 (``ant_data[47]`` into the input stage)
+   * - Sign-off, timing, clocks, electrical and layout groups
+     - slack and clocks pass; capacitance mended; 5 slew pins left; routing fails on 3 open clock-trunk nets and 5 minimum-area markers
+     - not run
+   * - ``clk`` skew over both levels, slow (ns)
+     - 0.681
+     - not run
+
+The detailed router rips up kept wires next to the nets that it routes, among them the clock trunk and its pad nets, and the clock arrivals that the repairs were sized against then move. The stage needs the trunk's wires held fixed while it routes before it can close anything on this database, so the release takes this run's database without an ECO, and the electrical misses stay listed.

@@ -8,128 +8,64 @@ source $::env(FLOW_DIR)/$level/route.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # parasitics of the routed wires, as the sign-off reads them
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_3_route.spef
+# Extraction runs in an openroad session of its own, because it rewrites the
+# wiring of every net in the database that it reads. The rewritten wires lose
+# the router's patches, and their last step onto a macro pin or port is read
+# back by the router as a diagonal wire (DRT-1010).
+set extraction [join [list \
+  "source $::env(FLOW_DIR)/scripts/load.tcl" \
+  "load_design $build/6_3_route.odb" \
+  "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
+  "write_spef $build/6_3_route.spef"] \n]
+file delete $build/6_3_route.spef
+exec openroad -no_init -no_splash -exit /dev/stdin << $extraction >@ stdout 2>@ stderr
 read_spef $build/6_3_route.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
 report_stage eco_start
 
-# each cell's master, to find the cells that the repair adds or resizes
-set block [ord::get_db_block]
-set masters [dict create]
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
+# each cell's master and place, and each net's pins, before the changes
+proc cell_state {inst} {
+  return [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
 }
 
-# Clock taps again, on the extracted trunk. Each tap's sinks are found through
-# the buffers and gates below it; a tile's flops add the tile's own insertion.
-# Taps whose mean arrival at the slow corner lies more than the tolerance before
-# the latest are padded in front, as the tree stage did against placement.
-set handle [open [block_views xe_tile]/xe_tile_slow.lib]
-set text [read $handle]
-close $handle
-set pattern {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-set tile_insertion {}
-foreach kind {min max} {
-  if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-    error "xe_tile_slow.lib gives no $kind clock tree path on clk"
-  }
-  lappend tile_insertion $value
-}
-# the middle of the tile's own spread stands for its flops
-set tile_insertion [expr {([lindex $tile_insertion 0] + [lindex $tile_insertion 1]) / 2}]
-puts "tile insertion $tile_insertion ns at the slow corner"
-
-proc clock_sinks {net} {
-  set sinks {}
+proc net_pins {net} {
+  set pins [lmap bterm [$net getBTerms] {$bterm getName}]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set output [$inst findITerm X]
-    if {$output eq "NULL"} {
-      set output [$inst findITerm GCLK]
-    }
-    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-      lappend sinks {*}[clock_sinks [$output getNet]]
-    } elseif {[[$inst getMaster] isBlock] || [[$iterm getMTerm] getName] eq "CLK"} {
-      lappend sinks $iterm
-    }
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }
-  return $sinks
+  return [lsort $pins]
 }
 
-proc slow_arrival {iterm} {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-  set found ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) } [$path tag] -> scene] && $scene eq "slow"} {
-      set found [sta::time_sta_ui [$path arrival]]
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    error "no clock arrives at [get_full_name $pin] at the slow corner"
-  }
-  if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster xe_tile]} {
-    set found [expr {$found + $::tile_insertion}]
-  }
-  return $found
-}
-
-set tap_sinks [dict create]
+set block [ord::get_db_block]
+set cells_before [dict create]
 foreach inst [$block getInsts] {
-  if {[regexp {^clk_tap_(.+)$} [$inst getName] -> group] && [$inst findITerm X] ne "NULL"} {
-    dict set tap_sinks $group [clock_sinks [[$inst findITerm X] getNet]]
-  }
+  dict set cells_before [$inst getName] [cell_state $inst]
 }
-if {[dict size $tap_sinks] == 0} {
-  error "no clock taps found"
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set nets_before [$net getName] [net_pins $net]
+  }
 }
 
-set pads 0
-for {set round 1} {$round <= 20} {incr round} {
-  sta::find_timing_cmd 0
-  set means [dict create]
-  dict for {group sinks} $tap_sinks {
-    set times [lmap iterm $sinks {slow_arrival $iterm}]
-    dict set means $group [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-    set handle [open $build/reports/eco_clock_taps.rpt w]
-    dict for {group mean} $means {
-      puts $handle [format "%-12s %5d sinks  mean %.3f ns" $group [llength [dict get $tap_sinks $group]] $mean]
-    }
-    close $handle
-  }
-  puts [format "eco clock round %d: target %.3f ns, earliest tap %.3f ns" $round $target [tcl::mathfunc::min {*}[dict values $means]]]
-  set added 0
-  dict for {group mean} $means {
-    if {$target - $mean <= $pad_tolerance} {
-      continue
-    }
-    incr pads
-    set tap [$block findInst clk_tap_$group]
-    lassign [[$tap findITerm A] getAvgXY] found x y
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins clk_tap_$group/A] -location [list [microns $x] [microns $y]] \
-      -buffer_name clk_pad_eco_${group}_$round -net_name clk_pad_eco_${group}_${round}_out
-    incr added
-  }
-  if {!$added} {
-    break
-  }
+# The global router follows every change from here on, so that it routes only
+# the nets that change and keeps the guides of the others.
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "eco clock: $pads pad buffers"
+global_route -start_incremental -allow_congestion
+
+# The taps were balanced on the global routes. Padding them again here routes
+# the trunk again, and on run top-r4 that left three trunk nets open.
 
 # The scan enable is held at 0 in func, where repair_design passes over it; its
-# case is lifted so that shift's load on it is repaired too.
+# case is lifted so that shift's load on it is repaired too. Sign-off reads 12%
+# more wire capacitance at the slow corner than this extraction, so slew and
+# capacitance are repaired with a margin; at 15% five model memory pins kept
+# their slew misses (run top-r4).
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -138,8 +74,8 @@ repair_timing -hold -hold_margin $hold_margin
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
-      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -150,32 +86,82 @@ foreach inst $locked {
 }
 check_placement -verbose -report_file_name $build/reports/check_placement_eco.rpt
 
-# Every net is routed again from the global routes. The router cannot read back
-# its own off-grid steps onto macro pins and ports (DRT-1010), and an incremental
-# run on the routed database started from 212,000 violations.
-set rerouted 0
+# cells that the changes added, resized, moved or removed
+set added {}
+set resized {}
+set moved {}
+set changed [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $cells_before $name]} {
+    lappend added [list $name $master]
+  } else {
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne $master} {
+      lappend resized [list $name "[lindex $old 0] -> $master"]
+    } elseif {$old ne [cell_state $inst]} {
+      lappend moved [list $name $master]
+    } else {
+      continue
+    }
+  }
+  dict set changed $name 1
+}
+set removed {}
+dict for {name old} $cells_before {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed [list $name [lindex $old 0]]
+  }
+}
+
+# A net is routed again when its pins changed or one of its cells did; every
+# other net keeps its wires.
+set rerouted {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
+  set name [$net getName]
+  set touched [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $changed [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {!$touched} {
+    continue
+  }
+  lappend rerouted $name
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr rerouted
   }
 }
-puts "eco: $rerouted nets to route again"
-foreach {layer adjustment} $layer_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $congestion_iterations -allow_congestion \
-  -congestion_report_file $build/reports/eco_congestion.rpt
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
+  [llength $removed] removed, [llength $rerouted] nets to route again"
+
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
 global_connect
-check_placement -verbose -report_file_name $build/reports/check_placement_eco.rpt
 report_stage eco
 
-# Detailed routing follows in a session of its own, which reads the guides from
-# the database: with this session's congested global routes, the router refuses
-# to run again after an antenna repair (DRT-0352).
+set handle [open $build/reports/eco_changes.rpt w]
+puts $handle [format "%-16s %6d" "cells added" [llength $added]]
+puts $handle [format "%-16s %6d" "cells resized" [llength $resized]]
+puts $handle [format "%-16s %6d" "cells moved" [llength $moved]]
+puts $handle [format "%-16s %6d" "cells removed" [llength $removed]]
+puts $handle [format "%-16s %6d" "nets rerouted" [llength $rerouted]]
+foreach {title cells} [list added $added resized $resized moved $moved removed $removed] {
+  puts $handle "\n$title"
+  foreach cell [lsort -index 0 $cells] {
+    puts $handle [format "  %-60s %s" {*}$cell]
+  }
+}
+puts $handle "\nnets rerouted"
+foreach name [lsort $rerouted] {
+  puts $handle "  $name"
+}
+close $handle
+
+# detailed routing in a session of its own, as in the route stage
 write_db $build/6_4_eco_grt.odb

@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set routed_checkpoint 6_3_route.odb
 source $::env(FLOW_DIR)/$level/route.tcl
+# the ECO stage's database, where a level has one
+if {[info exists ::env(ROUTED_CHECKPOINT)]} {
+  set routed_checkpoint $::env(ROUTED_CHECKPOINT)
+}
 load_design $build/$routed_checkpoint
 set ::clock_tree_built 1
 read_constraints
