@@ -24,8 +24,8 @@ set antenna_margin 10
 # detailed route
 set route_iterations 64
 
-# ECO on the routed database (make top-eco), outside the chain to GDS: its
-# routing of every net again did not converge in run top-r3
+# ECO on the routed database (make top-eco), outside the chain to GDS: the
+# router rewires kept clock nets beside the ones it routes (run top-r4)
 set eco_setup_margin 0.05
 
 # fill
