@@ -34,6 +34,8 @@ root, and their results go to ``build/checks/``.
      - ``klayout -b -r scripts/check_topmetal2.py -rd gds=... -rd top=... -rd report=...``
    * - pin order
      - ``DB=build/xe_top/6_final.odb openroad -no_init -exit scripts/pin_order.tcl``
+   * - IR feed points
+     - ``make check-power-sources``
 
 Reset in four-state simulation
 ------------------------------
@@ -359,3 +361,8 @@ A missing database, a folder without tables and an extra table
 (``xe_tile_top.csv``) failed too. The unchanged tables passed against the final
 databases of runs tile-r4 and top-r3, with 292 and 408 signal pins. The check
 takes under a second for each level.
+
+IR feed points
+--------------
+
+Sign-off's IR analysis feeds the top at the points listed in ``signoff/xe_top.power.toml``: every crossing of the top's TopMetal1 straps with the TopMetal2 straps that the chip is assumed to run over the block (see the integration notes). ``make power-sources`` writes the file with ``scripts/power_sources.tcl`` from the top's final database, and ``make check-power-sources`` writes it again into ``build/checks/`` and fails when the committed file differs, so that a change of the grid cannot leave sign-off feeding points that lie off the straps. The check was seen to fail on a copy of the committed file with one VDD point moved by 20 um.
