@@ -157,7 +157,7 @@ The constraints are the project's SDC read as sign-off reads it and written agai
 
 The views are extracted with the platform's single set of RC rules, so the three SPEF files are equal apart from their date line and only the cell libraries differ between corners. Sign-off extracts and times with its own settings (its SPEF files scale capacitance by 1.12 at the slow corner and by 0.88 at the fast corner), so timing of the hand-off files in OpenROAD does not repeat its figures. For the databases above the tile's worst setup slack at the slow corner in ``func`` is +0.375 ns against sign-off's +0.222 ns, and the top's worst hold slack at the fast corner is -0.134 ns against -0.078 ns. The sign-off figures are the judged ones.
 
-Every view is built from committed files and none is committed. The top's views have not yet been built from a signed-off top.
+Every view is built from committed files and none is committed. The views of release 1.0 come from tile run tile-r5, which is signed off, and top run top-r4, which is not: its open items are listed in ``signoff/pending``.
 
 Pin order
 ---------

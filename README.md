@@ -2,28 +2,30 @@
 
 Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG13G2. It takes the channelizer's corner-turned stream of eight stations and one 64-channel sub-band, forms all 36 baselines, rotates each by its delay model's phase per channel, and integrates the products into six accumulator banks at one input vector per cycle on a 117.5 MHz compute clock. A host loads the delay models through an AHB-Lite slave on a 75 MHz fabric clock, and completed integrations leave on a three-slot visibility stream. The block is built as six copies of one hardened tile (`xe_tile`) and a top (`xe_top`) with eight SRAMs.
 
-![xe_top after routing (run top-r3)](runs/xe_top_routed.png)
+![xe_top after routing (run top-r4)](runs/xe_top_routed.png)
 
-The design is **not signed off**. The tile's sign-off run ends in SIGNOFF OPEN (run tile-r4): 27 checks pass and one antenna net is listed as open. The top is routed, filled and streamed to GDS (run top-r3), and its sign-off run ends in SIGNOFF FAIL with 24 checks passed, DRC among them: detailed routing left 44 violations at tile 0's west edge, one of which shorts a signal to both supplies over the tile, and the clock skew, hold on the visibility chain and electrical limits at the model memories miss. Every known miss is listed in `signoff/pending`. The RTL is complete and is not expected to change for these misses, which lie in the top's floorplan, routing and clock balancing.
+Release 1.0 of the block comes from tile run tile-r5 and top run top-r4, which the flow at the commit of this README rebuilds (runs/release_1_0.rst). The tile is signed off: its sign-off run ends in SIGNOFF PASS. The top is **not signed off**. Its sign-off run ends in SIGNOFF OPEN with 29 checks passed, and what is open is listed in `signoff/pending`: the slew at six write-data pins of one model memory and the capacitance at two read-data pins of bank 0 and on one scan-enable buffer, all at the slow corner. Setup and hold in both modes, the clocks, routing, DRC, LVS, antennas, IR drop and the die-area goal pass, and so do the project's own checks across both levels. Two targets of the plan stay open with their derivations: the 3.5:1 outline and the top's 52% starting utilization.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.222 ns (sign-off); top −0.097 ns (sign-off, the synchronized reset into tile 2), +0.034 ns flat across both levels | tile-r4, top-r3, `make check-flat-timing` |
-| Fabric clock | 13.333 ns | met (sign-off) | top-r3 |
-| Hold, slow and fast | no negative slack | tile +0.058 ns (sign-off); top −0.078 ns at the fast corner on the visibility chain (sign-off), −0.134 ns flat | tile-r4, top-r3 |
+| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.298 ns, top +0.190 ns (sign-off); +0.710 ns flat across both levels | tile-r5, top-r4, `make check-flat-timing` |
+| Fabric clock | 13.333 ns | met (sign-off) | top-r4 |
+| Hold, slow and fast | no negative slack | tile +0.058 ns, top +0.036 ns (sign-off); +0.003 ns flat at the fast corner | tile-r5, top-r4 |
 | Throughput | 1 vector per cycle | 1.000 (workload run) | `make bench` |
-| Insertion, port to any flop | at most 4.6 ns | 3.36 to 4.44 ns at the slow corner over every flop of both levels, extracted | top-r3, `make check-clock-tree` |
-| Skew, every flop of both levels | at most 0.7 ns | 1.083 ns slow (over the limit), within the limit fast, extracted | top-r3, `make check-clock-tree` |
-| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing except the hold misses above; port skew 0.655 ns at the `vis_*` registers against sign-off's 0.5 | top-r3 |
-| Outline | about 3.5:1 | 4.97:1 (5,219.52 × 1,050.84 um, 5.48 mm²) | top-r3 |
-| Starting utilization | 58% tile, 52% top | 57.7% tile; whole top 35.4% (bands of 32 rows) | tile-r4, top-r3 |
-| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r3, `make check-channels` |
-| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.082% (sign-off, worst rail) | tile-r4, top-r3 |
+| Insertion, port to any flop | at most 4.6 ns | 3.59 to 4.25 ns at the slow corner over every flop of both levels, extracted | top-r4, `make check-clock-tree` |
+| Skew, every flop of both levels | at most 0.7 ns | 0.662 ns slow, 0.316 ns fast, extracted | top-r4, `make check-clock-tree` |
+| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.173 ns at the `clk` port registers against 0.5 | top-r4 |
+| Outline | about 3.5:1 | 4.80:1 (5,081.28 × 1,058.40 um, 5.38 mm², within the 5.485 mm² goal) | top-r4 |
+| Starting utilization | 58% tile, 52% top | 57.7% tile; each band at 52% of its own cells, whole top 41.3% | tile-r5, top-r4 |
+| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r4, `make check-channels` |
+| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.073% fed at the assumed TopMetal2 crossings | tile-r5, top-r4 |
+| Slew, capacitance, fanout | Liberty's limits | tile met; top 6 slew and 3 capacitance pins over at the slow corner (open) | tile-r5, top-r4 |
 | Cells | tile 18,000, top 11,000 | tile 20,061, top 10,909 (without buffers and ties) | `make synth` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r4, top-r3, runs/mutants.rst |
-| DRC and LVS | clean | tile clean; top DRC clean, LVS finds a supply short through one signal | tile-r4, top-r3 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r5, top-r4, runs/mutants.rst |
+| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r5, top-r4 |
+| TopMetal2 spacing | 5 um where a line is wider than 5 um over 50 um | no TopMetal2 shape at either level | `make check-topmetal2` |
 
 ## Use
 
@@ -39,14 +41,15 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make check-floorplan` | the placed databases against the floorplan and scan targets |
 | `make route`, `make gds`, `make views` | the back end of the tile, and its views for the top |
 | `make top-gds` | the top to GDS |
-| `make top-eco` | repairs and rerouting on the top's routed database against extracted parasitics (outside the chain to GDS; see runs/top_r3.rst) |
+| `make top-eco` | repairs on the top's routed database against extracted parasitics, routing again only the nets that they change; outside the chain to GDS (see the run records "Top run r3, ECO" and "Top run r4") |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks (hours; outside CI) |
-| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing and the pin order tables |
+| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables and the IR feed points |
 | `make check-topmetal2-cases` | the TopMetal2 check on its bad inputs, each of which must give its expected verdict |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists, resolved constraints and pin order of both levels, into `build/LEVEL/handoff/` |
 | `make pin-order`, `make check-pin-order` | the pin order tables in `doc/pins/` from the final databases, and their check |
+| `make power-sources`, `make check-power-sources` | the top's IR feed points in `signoff/xe_top.power.toml` from its final database, and their check |
 
-The flow writes into `build/`, which is never committed. `THREADS` (default 4) and `SEED` pin the tools' thread count and seed.
+The flow writes into `build/`, which is never committed. `THREADS` (default 8) and `SEED` pin the tools' thread count and seed; the recorded runs used 8 threads and seed 1, and other thread counts give other layouts.
 
 ## Tools
 
@@ -60,4 +63,4 @@ The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `doc/checks.rst`: the project's own checks across the levels
-- `runs/`: the table of runs and a record of each run that decided something
+- `runs/`: the table of runs and a record of each run that decided something, and the record of release 1.0
