@@ -162,31 +162,39 @@ The ECO stage (``make top-eco``, rebuilt to route again only the nets that it ch
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 25 25 25 25
 
    * - Figure
      - ECO 1: taps padded again, repair at 15% margin
      - ECO 2: no padding, slew repaired at 30% margin
+     - ECO 3: as ECO 2, without timing repair
    * - Cells added
      - 52 pad buffers, 4 repair buffers, 343 hold buffers
      - 11 repair buffers, 138 hold buffers
+     - 11 repair buffers, 10 cells resized
    * - Nets routed again, kept
      - 773, 20,414
      - 325, 20,612
+     - 56, 20,743
    * - Kept nets that the router rewired
      - 269, 72 of them clock nets
      - 208, 73 of them clock nets
+     - 145, 63 of them clock nets
    * - Router violations, antenna rounds
      - 0, 1
      - 0, 2
+     - 0, 1
    * - Hold WNS, fast, flow extraction (ns)
      - −0.012
      - −0.430 (``ant_data[47]`` into the input stage)
+     - −0.015
    * - Sign-off, timing, clocks, electrical and layout groups
      - slack and clocks pass; capacitance mended; 5 slew pins left; routing fails on 3 open clock-trunk nets and 5 minimum-area markers
      - not run
+     - slack and clocks pass; capacitance mended; 10 slew pins, worst 1.048 ns at model memory A's ``A_DIN[0]``; routing fails on 4 open clock-trunk nets and 12 minimum-area markers
    * - ``clk`` skew over both levels, slow (ns)
      - 0.681
      - not run
+     - not run
 
-The detailed router rips up kept wires next to the nets that it routes, among them the clock trunk and its pad nets, and the clock arrivals that the repairs were sized against then move. The stage needs the trunk's wires held fixed while it routes before it can close anything on this database, so the release takes this run's database without an ECO, and the electrical misses stay listed.
+The detailed router rips up kept wires next to the nets that it routes, among them the clock trunk and its pad nets, and the clock arrivals that the repairs were sized against then move. Even the smallest change, 56 nets in ECO 3, left four trunk nets open, so the trunk's wide wires do not survive the router's repair of its neighbours. The stage needs the trunk's wires held fixed while it routes before it can close anything on this database, so the release takes this run's database without an ECO, and the electrical misses stay listed. The ECO 3 results were judged in a copy of the work tree whose build folder held them, with the tile's sign-off report copied in.

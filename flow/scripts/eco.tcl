@@ -67,8 +67,9 @@ global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# Timing is left to the flow: the 138 hold cells that a repair here added on run
+# top-r4 took 325 nets to route, and the router rewired 73 clock nets beside them.
 
 # Only new and resized cells move in legalizing, so that the other routes stay.
 set locked {}
