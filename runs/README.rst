@@ -151,6 +151,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 27 at global route
      - 0 (router)
      - 483,590
+   * - top-r8
+     - xe_top
+     - GDS, partial sign-off (no DRC)
+     - −0.334 (sign-off)
+     - 0 (flow)
+     - −0.025 (flow)
+     - 20 at global route
+     - 0 (router)
+     - 477,195
    * - top-r3 ECO
      - xe_top
      - ECO on a copy of the routed database, not streamed
@@ -173,7 +182,7 @@ Records
 - ``tile_r4.rst``: the tile with its clock gates open in reset and its adders kept as prefix trees by one ABC pass with a delay target.
 - ``tile_r5.rst``: the tile with a diode at every east port delay cell, and its passing sign-off run.
 - ``top_r4.rst``: the top with its west end rebuilt from its data flow, regions sized from their cells and taps balanced on global routes, and its sign-off run.
-- ``top_r5.rst``: runs top-r5 to top-r7, which changed the antenna pins' order and global routing and lost setup in the west end.
+- ``top_r5.rst``: runs top-r5 to top-r8, which changed the antenna pins' order or global routing and lost setup in the west end.
 - ``release_1_0.rst``: the sign-off runs, project checks and hand-off of release 1.0.
 - ``top_r3.rst``: the top on the tile of run r4, with the ECO stage on the routed database, a trial with the model memory's register beside its pins (r3b), and its sign-off run.
 - ``top_r3_eco.rst``: the cause of DRT-1010 in the ECO stage (extraction in the editing session), and the stage rebuilt to route again only the nets that it changes, run on run top-r3's routed database.

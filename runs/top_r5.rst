@@ -1,4 +1,4 @@
-Top runs r5 to r7: global routing up to TopMetal1, and the antenna ports in the tile's order
+Top runs r5 to r8: global routing up to TopMetal1, and the antenna ports in the tile's order
 ===========================================================================================
 
 Run r5 rebuilt the top from the floorplan (``make top-gds top-views``, 8 threads) with the changes that run top-r4 and the review of the west end (rows W1 to W4) called for:
@@ -93,3 +93,32 @@ Both runs moved the west end's logic with the antenna pins' new order. Its paths
      - 0.5 or less
      - not run
      - 0.782
+
+Run r8
+------
+
+Run r8 took run top-r4's placement and tree unchanged and changed only global routing: up to TopMetal1 with no capacity there, the TopMetal1 guides removed, and an overflow limit of 50. Global routing left 20 overflow (295 in run top-r4), and the west end's taps read 3.19 ns instead of 3.70 ns, because their stub from the band no longer detoured round the memories, so 50 pad buffers did what 169 had done. Detailed routing reached 0 violations with two antenna rounds::
+
+    grt        cells  19560  area   477156.4  util  65.8%  wns   0.773  tns     0.000  hold slow   0.211 fast   0.028  overflow 20.000
+    final      cells  19567  area   477194.5  util  65.8%  wns   0.258  tns     0.000  hold slow   0.125 fast  -0.025
+
+A sign-off run of the timing, electrical, clock and layout groups (``--only``, without DRC) passed clocks, routing and IR, and missed setup by 0.334 ns on the register file's read path (``host_word[0]`` to ``response_data[14]``), with 15 slew pins over at the slow corner (worst 1.162 ns at model memory B's ``A_DIN[28]``) and the same capacitance pins as run top-r4. The routes of the west end's register-file paths changed with the global routes, and run top-r4's routes happen to meet them. The change was not kept.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run top-r4
+     - Run top-r8
+   * - Global routing overflow
+     - 295
+     - 20
+   * - Setup WNS, slow, sign-off (ns)
+     - +0.190
+     - −0.334
+   * - Slew pins over, slow
+     - 6
+     - 15
+   * - Capacitance pins over, slow
+     - 2
+     - 2
