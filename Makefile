@@ -24,6 +24,10 @@ synth_inputs = $(1) $(call rtl_files,$(1)) flow/scripts/synth.tcl flow/scripts/a
 synth_command = env VERILOG_FILES="$(call rtl_files,$(1))" VERILOG_INCLUDE_DIRS="$(call rtl_includes,$(1))" \
   CLOCK_PERIOD=$(call clock_period,$(1)) yosys -c flow/scripts/synth.tcl
 
+# The second round of the top's ECO repairs what the first one's new nets show
+# once routed.
+ECO_ROUNDS := 2
+
 TILE := $(BUILD_ROOT)/xe_tile
 TOP := $(BUILD_ROOT)/xe_top
 TILE_VIEWS := $(TILE)/views/xe_tile.lef $(TILE)/views/xe_tile_slow.lib $(TILE)/views/xe_tile_typ.lib \
@@ -132,12 +136,14 @@ top-route: top-cts
 
 top-eco: top-route
 	$(STAGE) xe_top eco 6_4_eco.odb $(TOP)/6_3_route.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,eco.tcl eco_route.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) sh -c \
-	  '$(OPENROAD) flow/scripts/eco.tcl && $(OPENROAD) flow/scripts/eco_route.tcl'
+	  $(call stage_scripts,xe_top,eco.tcl eco_route.tcl eco_splice.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) sh -c \
+	  'for round in $$(seq $(ECO_ROUNDS)); do export ECO_ROUND=$$round; $(OPENROAD) flow/scripts/eco.tcl && \
+	  $(OPENROAD) flow/scripts/eco_route.tcl && $(OPENROAD) flow/scripts/eco_splice.tcl || exit 1; done'
 
-top-finish: top-route
-	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_3_route.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,finish.tcl,route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/finish.tcl
+top-finish: top-eco
+	$(STAGE) xe_top finish 6_final.odb $(TOP)/6_4_eco.odb $(TOP_SDC) $(TILE_VIEWS) \
+	  $(call stage_scripts,xe_top,finish.tcl,route.tcl) -- env SDC_FILE=$(TOP_SDC) ROUTED_CHECKPOINT=6_4_eco.odb \
+	  $(OPENROAD) flow/scripts/finish.tcl
 
 top-gds: top-finish tile-gds
 	$(STAGE) xe_top gds 6_final.gds $(TOP)/6_final.def $(TILE)/6_final.gds $(TILE)/views/xe_tile.lef \

@@ -1,5 +1,8 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
-load_design $build/6_3_route.odb
+set round $::env(ECO_ROUND)
+# A round starts from the routed database or from the last round's result.
+set source [expr {$round == 1 ? "6_3_route" : "6_4_eco"}]
+load_design $build/$source.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers_and_rc
@@ -14,14 +17,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # back by the router as a diagonal wire (DRT-1010).
 set extraction [join [list \
   "source $::env(FLOW_DIR)/scripts/load.tcl" \
-  "load_design $build/6_3_route.odb" \
+  "load_design $build/$source.odb" \
   "define_process_corner -ext_model_index 0 X" \
   "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
-  "write_spef $build/6_3_route.spef"] \n]
-file delete $build/6_3_route.spef
+  "write_spef $build/$source.spef"] \n]
+file delete $build/$source.spef
 exec openroad -no_init -no_splash -exit /dev/stdin << $extraction >@ stdout 2>@ stderr
-read_spef $build/6_3_route.spef
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco_electrical_before.rpt
+read_spef $build/$source.spef
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco${round}_electrical_before.rpt
 report_stage eco_start
 
 # each cell's master and place, and each net's pins, before the changes
@@ -67,6 +70,28 @@ global_route -start_incremental -allow_congestion
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
+
+# A long write-data net that reaches both model memories keeps its far pin's
+# slew, which repair_design leaves alone (0.591 ns here, and 0.655 ns against
+# 0.595 ns in sign-off on run top-r4). Each memory input over the limit below
+# gets a buffer of its own beside the pin.
+set units [$block getDbUnitsPerMicron]
+set memory_buffers 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $sram_macros [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin direction] ne "input" || [get_property $pin slew_max] <= $eco_memory_slew} {
+      continue
+    }
+    set box [[$inst findITerm [lindex [split [get_full_name $pin] /] end]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    insert_buffer -buffer_cell $eco_memory_buffer -load_pins $pin -location [list $x $y] \
+      -buffer_name eco${round}_memory_[incr memory_buffers] -net_name eco${round}_memory_net_$memory_buffers
+  }
+}
 
 # Timing is left to the flow: the 138 hold cells that a repair here added on run
 # top-r4 took 325 nets to route, and the router rewired 73 clock nets beside them.
@@ -142,11 +167,18 @@ foreach net [$block getNets] {
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
   [llength $removed] removed, [llength $rerouted] nets to route again"
 
-global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco${round}_congestion.rpt
 global_connect
 report_stage eco
 
-set handle [open $build/reports/eco_changes.rpt w]
+# the routing session releases held wires around these cells
+set handle [open $build/6_4_eco_cells.txt w]
+foreach cell [concat $added $resized] {
+  puts $handle [lindex $cell 0]
+}
+close $handle
+
+set handle [open $build/reports/eco${round}_changes.rpt w]
 puts $handle [format "%-16s %6d" "cells added" [llength $added]]
 puts $handle [format "%-16s %6d" "cells resized" [llength $resized]]
 puts $handle [format "%-16s %6d" "cells moved" [llength $moved]]
@@ -164,5 +196,7 @@ foreach name [lsort $rerouted] {
 }
 close $handle
 
-# detailed routing in a session of its own, as in the route stage
+# the routing session reads the design from DEF and the guides from file
 write_db $build/6_4_eco_grt.odb
+write_def $build/6_4_eco_grt.def
+write_guides $build/6_4_eco.guide

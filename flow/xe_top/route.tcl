@@ -24,9 +24,14 @@ set antenna_margin 10
 # detailed route
 set route_iterations 64
 
-# ECO on the routed database (make top-eco), outside the chain to GDS: the
-# router rewires kept clock nets beside the ones it routes (run top-r4)
-set eco_setup_margin 0.05
+# ECO on the routed database
+# The ECO's routing holds every other wire, except those on Metal1 and Metal2
+# within this distance of a cell that it adds or resizes.
+set eco_release_halo 2.0
+# Sign-off reads 11% more slew at the memories' far pins than the flow's
+# extraction, so 0.595 ns there is 0.536 ns here, less 10%.
+set eco_memory_slew 0.48
+set eco_memory_buffer sg13g2_buf_2
 
 # fill
 # Decap cells next to routed Metal1 break M1.b, so only plain fill is used.
