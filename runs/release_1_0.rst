@@ -1,18 +1,29 @@
 Release 1.0
 ===========
 
-Release 1.0 is built from tile run tile-r5 and top run top-r4. The flow at the release commit rebuilds both databases. The top's final database and DEF written by ``make top-gds`` at that commit are byte for byte those of run top-r4, and the tile's are those of run tile-r5.
+Release 1.0 is built from tile run tile-r5 and top run top-r9, at commit 334228d. Both levels are signed off. The whole release was rebuilt from a fresh clone of that commit, whose empty build folder was the only thing added, with the defaults of the Makefile (8 threads, seed 1):
+
+.. code-block:: sh
+
+    make signoff
+    make handoff
+    signoff run signoff/xe_tile.toml -j 4 --release --out build/signoff-release/xe_tile
+    signoff run signoff/xe_top.toml -j 8 --release --out build/signoff-release/xe_top
+
+The databases that ``make signoff`` built are byte for byte those of the recorded runs: the tile's ``6_final.def`` equals run tile-r5's, and the top's ``6_3_route.odb``, ``6_4_eco.odb`` and ``6_final.def`` equal run top-r9's.
 
 Sign-off
 --------
 
-Both levels were judged from the project's root with the release commit's configuration, the tile first so that the top's LVS finds the tile's own result::
+``make signoff`` ran each level's sign-off and then the project's checks, and exited 0 after 80 minutes (4,795 s: tile flow 15 minutes, top flow 24 minutes with its ECO stage 6, tile sign-off 8, top sign-off 26, project checks 7)::
 
-    signoff run signoff/xe_tile.toml -j 4 --record
-    SIGNOFF PASS xe_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-    signoff run signoff/xe_top.toml -j 6 --record
-    SIGNOFF OPEN xe_top (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, faults, record
+The two release runs, which fail on any open item, followed in the same checkout and passed (9 and 10 minutes)::
+
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
 
 .. list-table::
    :header-rows: 1
@@ -23,10 +34,13 @@ Both levels were judged from the project's root with the release commit's config
      - ``xe_top``
    * - Setup WNS, slow (ns)
      - +0.298
-     - +0.190
+     - +0.291
    * - Hold WNS (ns)
      - +0.058
      - +0.036
+   * - Worst slew against its limit, slow
+     - within every limit
+     - 0.490 ns against 0.595 ns at model memory B's ``A_DIN[52]``
    * - Static IR drop, worst rail
      - 0.056%, fed at the tile's Metal5 straps
      - 0.073%, fed at the 1,755 and 1,760 assumed TopMetal2 crossings
@@ -36,21 +50,19 @@ Both levels were judged from the project's root with the release commit's config
    * - Die area (um²)
      - 555,489 (goal 555,500)
      - 5,378,027 (goal 5,485,000)
-   * - DRC
+   * - DRC, LVS
      - clean
-     - clean (3 of 3 items, with the extra rules)
-   * - Time
-     - 13 minutes
-     - 27 minutes, DRC 26 of them
+     - clean (DRC 3 of 3 items, with the extra rules)
+   * - Time, in ``make signoff`` and in the release run
+     - 8 and 9 minutes
+     - 26 and 10 minutes (DRC 25 and 8, the first beside other runs)
 
-The top's open items are the electrical rows of ``signoff/pending``: at the slow corner, six write-data pins of model memory B over their 0.595 ns slew limit (worst 0.656 ns), bank 0's ``A_DOUT[9]`` and ``A_DOUT[10]`` over their 64 fF capacitance limit (worst 75.3 fF), and the scan enable's ``fanout8686`` at 654.7 fF against 600 fF in ``shift``. Two trials of the ECO stage on this database are recorded in the record of run top-r4. Neither closed them without breaking the clock trunk's wires or hold.
-
-A release run (``signoff run --release``), which allows nothing open, was made of the tile (``--release``, SIGNOFF PASS with 29 checks). It was not made of the top, whose sign-off is open, and which takes 80 minutes a run.
+The figures in ``runs/signoff.csv`` are those of runs tile-r5 and top-r4. The record check accepts run top-r9's, which lie within 2% of them (setup within 2% of the period).
 
 Project checks
 --------------
 
-``make project-checks`` with both levels' final databases and extracted parasitics (``TILE_FINAL=6_final.odb TOP_FINAL=6_final.odb TILE_SPEF=build/xe_tile/6_final.spef TOP_SPEF=build/xe_top/6_final.spef``), as ``make signoff`` runs it:
+``make signoff`` ran the project's own checks on the final databases and extracted parasitics of both levels:
 
 .. list-table::
    :header-rows: 1
@@ -64,9 +76,9 @@ Project checks
    * - tile channels
      - PASS
    * - clock tree
-     - PASS: ``clk`` insertion 3.591 to 4.253 ns and skew 0.662 ns at the slow corner, 0.316 ns at the fast corner
+     - PASS: ``clk`` insertion 3.580 to 4.245 ns and skew 0.665 ns at the slow corner, 0.315 ns at the fast corner
    * - flat timing
-     - PASS at both corners in both modes; worst setup +0.710 ns slow, worst hold +0.003 ns fast
+     - PASS at both corners in both modes; worst setup +0.659 ns slow, worst hold +0.003 ns fast
    * - TopMetal2 spacing
      - PASS, no TopMetal2 shape on either level
    * - pin order
@@ -77,14 +89,14 @@ Project checks
 Hand-off
 --------
 
-``make handoff`` wrote both levels' views into ``build/LEVEL/handoff/``: GDS, LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist with and without supply pins, the constraints of each mode at each corner, and the pin order. Each folder's ``README.rst`` marks the figures that rest on the SRAMs' and the tile's abstracts as estimates.
+``make handoff`` wrote both levels' views into ``build/LEVEL/handoff/`` in 107 s: GDS, LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist with and without supply pins, the constraints of each mode at each corner, and the pin order, whose tables equal the committed ones. Each folder's ``README.rst`` marks the figures that rest on the SRAMs' and the tile's abstracts as estimates.
 
 What was run from a clean checkout
 ----------------------------------
 
-``make ci`` passed from a fresh clone with an empty ``HOME`` (about 9 minutes). ``make signoff``, ``make handoff`` and the project checks ran in the working build folder, whose stages were up to date with the release commit's scripts, and not from a clean checkout: a clean rebuild of both levels and both sign-off runs takes about three hours.
+Every command of the README was also run from a second fresh clone of the same commit, with an empty ``HOME`` and ``THREADS=4``, one after another. Each exited 0: ``make model`` (2 s), ``make cases`` (7 s), ``make cases-check`` (7 s), ``make bench`` (28 s), ``make function`` (365 s), ``make early`` (103 s), ``make check-floorplan`` (1,539 s, which builds both levels to placement), ``make check-topmetal2-cases`` (24 s) and ``make ci`` (432 s). The back-end commands (``make route``, ``make gds``, ``make views``, ``make top-eco``, ``make top-gds``) ran inside ``make signoff``, and ``make project-checks``, ``make check-pin-order`` and ``make check-power-sources`` inside its checks. ``make pin-order`` and ``make power-sources``, which rewrite committed files, were run in the release checkout afterwards and left it unchanged.
 
 Not checked
 -----------
 
-DRC density, which sign-off leaves out by its own note; the SRAMs inside, which DRC and LVS treat as black boxes; the strict antenna deck at the tiles' pins in the top; and timing of the hand-off SPEF files, which differ from sign-off's own extraction.
+DRC density, which sign-off leaves out by its own note; the SRAMs inside, which DRC and LVS treat as black boxes; the strict antenna deck at the tiles' pins in the top; and timing of the hand-off SPEF files, which differ from sign-off's own extraction. The ECO stage's check that every kept net's wiring is unchanged was never seen to fail, because no input makes the splice touch a net outside its list.

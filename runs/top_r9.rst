@@ -70,7 +70,7 @@ Sign-off
     figures: ... power_mw=147.53 period_ns=8.51 setup_slack_ns=0.29105 hold_slack_ns=0.036134 ...
     SIGNOFF FAIL xe_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
 
-The rows were then removed, and the release run gives the verdict (runs/release_1_0.rst). The project's checks ran on the same databases.
+The rows were then removed. The release run rebuilt the same databases byte for byte from a clean checkout and ended in SIGNOFF PASS with 31 checks passed, also with ``--release`` (runs/release_1_0.rst). The project's checks ran on the same databases.
 
 .. list-table::
    :header-rows: 1
@@ -115,7 +115,7 @@ The rows were then removed, and the release run gives the verdict (runs/release_
 
 The flat setup slack fell by 0.05 ns because bank 0's read data now passes a buffer beside the pin, and its path from ``A_DOUT[10]`` to the read register is the worst flat path. Every other check of the project passed: four-state reset, scan shift through every chain, tile channels, TopMetal2, the pin order tables and the IR feed points.
 
-The run was made in a copy of the work tree whose build folder held run top-r4's stages up to detailed routing, with the tile's sign-off report copied in. The release run rebuilt it from a clean checkout (runs/release_1_0.rst).
+The run was made in a copy of the work tree whose build folder held run top-r4's stages up to detailed routing, with the tile's sign-off report copied in.
 
 Not checked
 -----------
