@@ -19,6 +19,12 @@ The ECO stage now routes only its own nets and holds every other wire in place (
 
 Three faults of the first versions were found by sign-off or by the stage's own checks and fixed before this run. The router crashed in writing its pin access when the scratch design was read from the database (``free(): invalid pointer`` in ``dbITerm::setAccessPoint``), so it is read from DEF. The path shapes of a wire leave out the router's patches, so the first held wiring missed them and sign-off's routing check found 2 shorts and 28 spacing markers against them. The guides that the antenna repair writes are marked congested, which the router refuses (``DRT-0352``), so the mark is taken off.
 
+The stage stops when the router leaves a violation. With the halo set below zero, so that no held net is released, and three router iterations, it stopped as it should on run top-r4's database::
+
+    eco route: 20741 nets held, 63 to route, 0 of them released
+    eco route: 86 violations, antenna rounds 1
+    Error: eco_route.tcl, 237 86 routing violations left, see eco_drc.rpt
+
 The repair itself is the one of the third trial: ``repair_design`` at margins of 30% and 15% on the extracted parasitics, with the scan enable's case lifted. The far pins of a long write-data net that reaches both model memories kept their slew, which ``repair_design`` left alone (0.591 ns in the flow, 0.655 ns in sign-off), so a buffer now goes beside every SRAM input over 0.48 ns. The buffers that the first round adds are sized on estimated wires. Routed, they showed up to 1.04 ns at model memory A's ``A_DIN[0]`` in the flow, so the stage runs a second round on the first one's result.
 
 ::
@@ -121,3 +127,5 @@ Not checked
 -----------
 
 The clock nets that the stage routes again are leaf nets, and the clock tree check reads their effect on the final database. The global-routing overflow of run top-r4 (295) is unchanged, since the stage starts after detailed routing.
+
+The splice's check that every other net's wiring is unchanged was never seen to fail, because no input makes the splice touch a net outside its list. It guards the splice's own code.
