@@ -57,7 +57,7 @@ The two release runs, which fail on any open item, followed in the same checkout
      - 8 and 9 minutes
      - 26 and 10 minutes (DRC 25 and 8, the first beside other runs)
 
-The figures in ``runs/signoff.csv`` are those of runs tile-r5 and top-r4. The record check accepts run top-r9's, which lie within 2% of them (setup within 2% of the period).
+At the release commit ``runs/signoff.csv`` held the figures of runs tile-r5 and top-r4, and the record check accepted run top-r9's, which lie within its 2% (setup within 2% of the period). A further run of the top with ``--record`` in the release checkout (SIGNOFF PASS, 30 checks, the record check not applicable) then wrote run top-r9's figures, which are committed.
 
 Project checks
 --------------
