@@ -17,7 +17,7 @@ The ECO stage now routes only its own nets and holds every other wire in place (
 - A scratch design is read from that DEF. Every net that keeps its wires becomes a special net whose shapes, the router's patches included, are copied as special wiring, which the detailed router treats as fixed. Nets with Metal1 or Metal2 wiring within 2 um of a new or resized cell are routed again as well, so that the new pins can be reached. The guides come from the repair session's incremental global route. A global route in the scratch design counted the held wires as blockages and sent nets round the west end, up to 5.5 mm long.
 - The routed nets' wires and the antenna diodes are copied back into the database, and the stage fails if any other net's wire differs from the routed database's.
 
-Three faults of the first versions were found by sign-off or by the stage's own checks and fixed before this run. The router crashed in writing its pin access when the scratch design was read from the database (``free(): invalid pointer`` in ``dbITerm::setAccessPoint``), so it is read from DEF. The path shapes of a wire leave out the router's patches, so the first held wiring missed them and sign-off's routing check found 2 shorts and 28 spacing markers against them. The guides that the antenna repair writes are marked congested, which the router refuses (``DRT-0352``), so the mark is taken off.
+Three faults of the first versions were found in trial runs and fixed before this run. The router crashed in writing its pin access when the scratch design was read from the database (``free(): invalid pointer`` in ``dbITerm::setAccessPoint``), so it is read from DEF. The path shapes of a wire leave out the router's patches, so the first held wiring missed them and sign-off's routing check found 2 shorts and 28 spacing markers against them. The guides that the antenna repair writes are marked congested, which the router refuses (``DRT-0352``), so the mark is taken off.
 
 The stage stops when the router leaves a violation. With the halo set below zero, so that no held net is released, and three router iterations, it stopped as it should on run top-r4's database::
 
@@ -52,8 +52,8 @@ The repair itself is the one of the third trial: ``repair_design`` at margins of
      - 240, 177
      - 78, 65
    * - Clock nets among the released ones
-     - 13 leaf nets behind clock gates, none of the trunk
-     - 6 leaf nets of the model memory's held register
+     - 13 nets of the top's leaf trees (gated registers, the register file, the west end's tap), none of the trunk
+     - 6 nets of the model memory's held-register tree, none of the trunk
    * - Router violations, antenna diodes
      - 0, 1
      - 0, 1
