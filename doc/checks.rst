@@ -174,6 +174,12 @@ parasitics are named by ``TILE_SPEF`` and ``TOP_SPEF``, in which ``CORNER``
 stands for ``slow`` or ``fast``. Without them, ``scripts/write_netlist.tcl``
 writes an estimate from each database's placement, which serves both corners.
 ``make signoff`` passes each level's extracted ``6_final.spef``.
+Each corner reads the wires as sign-off's extraction corners do, with 12% more
+capacitance than nominal at the slow corner and 12% less at the fast one. The
+script writes a copy of each file for each corner with its capacitance unit
+scaled (``build/checks/flat/LEVEL_CORNER.spef``), and fails on a file that has
+no capacitance unit, as it did on a copy of the top's ``6_final.spef`` with that
+line removed.
 A net that crosses a tile's edge is annotated in two parts, the top's up to
 the tile's pin and the tile's beyond it, so OpenSTA counts its driver as
 partly annotated.

@@ -233,10 +233,17 @@ The die is therefore 5,081.28 × 1,058.40 um (5.38 mm²), an aspect of 4.80:1. T
 
 Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5, but never over a tile: a routing obstruction on Metal5 covers every tile, so that no top net can meet a tile's straps. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
 
+Global routing of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Detailed routing of the top starts only from global routes without overflow. With Metal5 as its top routing layer, the global router counts no Metal5 capacity over a macro whose obstructions reach Metal4, so it found no way across the upright model memories, although their Metal5 holds only the single via stacks of their macro grid. For each complete global route the model memories' master is therefore read as a standard cell, whose obstructions the router takes shape by shape, so that Metal1 to Metal4 stay closed over the memories and Metal5 is open. The master is a block again before any other step runs. The west end's vertical tracks lie only beside and between the upright memories, and 80 congestion rounds clear them.
+
+The repairs on the global routes (slew and capacitance, the taps' second padding, setup with a margin of 0.5 ns and hold with a margin of 0.1 ns) time the slow corner with 12% more wire capacitance than nominal and the fast corner with 12% less, which are sign-off's extraction corners, and give vias the kit's resistance. The setup margin covers the register file's read paths, which run the height of the west end. The repairs' incremental routes can leave a few edges over, so the stage ends with a second complete route of the repaired design, which must again end without overflow.
+
 Repairs on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's routed database is repaired by an ECO stage before fill and GDS. The stage extracts the routed wires, repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair), and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns. Sign-off reads about 11% more slew at the model memories' far data pins than the flow's extraction, so its limit of 0.595 ns is 0.536 ns in the flow, and 0.48 ns leaves 10% of margin. Only new and resized cells move.
+The top's routed database is repaired by an ECO stage before fill and GDS. The stage extracts the routed wires, repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair), and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns. Sign-off reads about 11% more slew at the model memories' far data pins than the flow's nominal extraction, since it times the slow corner with 12% more wire capacitance, so its limit of 0.595 ns is 0.536 ns in the flow, and 0.48 ns leaves 10% of margin. Only new and resized cells move.
 
 Their nets are routed in a scratch design read from DEF, in which every other net is held as special wiring that the router cannot move, so that the clock trunk and every other kept wire stay as they are. A net with Metal1 or Metal2 wiring within 2 um of a new or resized cell is routed again as well, because its wires can cover the new pins. Antenna diodes are added in the same design, and the routed nets' wires and the diodes are then copied into the database. The stage runs twice, because the buffers that the first round adds show their own slew only once they are routed.
 

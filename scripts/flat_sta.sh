@@ -54,12 +54,40 @@ prepare() {
     echo "$level: $prepared_netlist from $database, parasitics ${prepared_spef:-none}${estimate:+ (placement estimate)}"
 }
 
+# Each corner reads the wires as sign-off's extraction corners do: 12% more
+# capacitance than nominal at the slow corner and 12% less at the fast one.
+# The copies differ from their source only in the capacitance unit.
+capacitance_scale() {
+    case $1 in
+        slow) echo 1.12 ;;
+        fast) echo 0.88 ;;
+        *) return 1 ;;
+    esac
+}
+corner_copies() {
+    local level=$1 spef=$2 corner scale source target
+    for corner in $corners; do
+        scale=$(capacitance_scale "$corner") || fail "no capacitance scale for corner $corner"
+        source=${spef//CORNER/$corner}
+        [ -f "$source" ] || fail "missing parasitics $source"
+        target=$out/${level}_$corner.spef
+        awk -v scale="$scale" '
+            /^\*C_UNIT / && !done { printf "*C_UNIT %g %s\n", $2 * scale, $3; done = 1; next }
+            { print }
+            END { if (!done) exit 3 }' "$source" >"$target" || fail "no capacitance unit in $source"
+    done
+    corner_spef=$out/${level}_CORNER.spef
+}
+
 prepare xe_tile "${TILE_NETLIST:-}" "${TILE_SPEF:-}" "${TILE_DB:-$(latest xe_tile)}"
 tile_netlist=$prepared_netlist
-tile_spef=$prepared_spef
+corner_copies xe_tile "$prepared_spef"
+tile_spef=$corner_spef
 prepare xe_top "${TOP_NETLIST:-}" "${TOP_SPEF:-}" "${TOP_DB:-$(latest xe_top)}"
 top_netlist=$prepared_netlist
-top_spef=$prepared_spef
+corner_copies xe_top "$prepared_spef"
+top_spef=$corner_spef
+echo "parasitics per corner: $(for corner in $corners; do printf '%s x%s ' $corner $(capacitance_scale $corner); done)"
 
 result=0
 verdicts=()

@@ -6,6 +6,28 @@ set_layers_and_rc
 source $::env(FLOW_DIR)/$level/cts.tcl
 source $::env(FLOW_DIR)/$level/route.tcl
 
+# Sign-off times the slow corner with its extraction's maximum capacitance and
+# the fast corner with its minimum, and gives vias the kit's resistance, ten
+# times the platform's estimate. The wires of the global routes get the same,
+# so that the repairs below see the delays that sign-off will read.
+set rc_file [open $platform/setRC.tcl]
+set rc_lines [split [read $rc_file] \n]
+close $rc_file
+foreach line $rc_lines {
+  if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+    foreach {corner scale} $corner_capacitance {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+    foreach {corner scale} $corner_capacitance {
+      set_layer_rc -corner $corner -via [$layer getName] -resistance [expr {[$layer getResistance] / 1000.0}]
+    }
+  }
+}
+
 set_routing_layers -signal $signal_layers -clock $clock_layers
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -22,24 +44,45 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The global router sees no free layer over the east model memory, where the
-# supply vias of its bands stand on Metal5, and leaves a few hundred crossings
-# there in overflow. They go on to detailed routing, which uses the tracks
-# between the vias. The report lists every overflowed edge.
-sta::redirect_string_begin
-set failed [catch {
-  global_route -congestion_iterations $congestion_iterations -allow_congestion \
-    -congestion_report_file $build/reports/congestion.rpt -verbose
-} message]
-set output [sta::redirect_string_end]
-puts -nonewline $output
-if {$failed} {
-  error $message
+# With Metal5 as the top routing layer, the global router counts no Metal5
+# capacity over a macro whose obstructions reach Metal4, although Metal5 over
+# the upright model memories holds only the pads of their supply vias. For a
+# complete route, those memories are read as standard cells, whose obstructions
+# the router takes shape by shape, and they are blocks again before anything
+# else runs. Detailed routing starts only from routes without overflow, and the
+# report lists every overflowed edge.
+set upright_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] in $sram_macros && [$inst getOrient] in {R90 R270} && $master ni $upright_masters} {
+    lappend upright_masters $master
+  }
 }
-set overflow [lindex [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $output] end]
-if {$overflow > $overflow_limit} {
-  error "global routing left $overflow overflow, over the limit of $overflow_limit"
+proc route_globally {report} {
+  global upright_masters congestion_iterations build
+  foreach master $upright_masters {
+    $master setType CORE
+  }
+  sta::redirect_string_begin
+  set failed [catch {
+    global_route -congestion_iterations $congestion_iterations -allow_congestion \
+      -congestion_report_file $build/reports/$report -verbose
+  } message]
+  set output [sta::redirect_string_end]
+  foreach master $upright_masters {
+    $master setType BLOCK
+  }
+  puts -nonewline $output
+  if {$failed} {
+    error $message
+  }
+  set overflow [lindex [regexp -all -inline -line {^Total\s.*/\s*(\d+)\s*$} $output] end]
+  if {$overflow eq "" || $overflow > 0} {
+    error "global routing left overflow '$overflow', see $report"
+  }
+  return $overflow
 }
+set overflow [route_globally congestion.rpt]
 estimate_parasitics -global_routing
 report_stage grt_first $overflow
 
@@ -59,6 +102,7 @@ estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/scripts/clock_taps.tcl
 pad_clock_taps grt $build/reports/grt_clock_taps.rpt
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Wire buffers that land on routes over the tiles and memories, or beside the
@@ -120,8 +164,12 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build/r
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_margin -allow_congestion
 global_connect
-check_antennas -report_file $build/reports/grt_antenna.rpt
 check_placement -verbose -report_file_name $build/reports/check_placement_grt.rpt
+
+# The incremental routes of the repairs leave a few edges over, so the
+# detailed router gets a complete route of the repaired design.
+set overflow [route_globally congestion_final.rpt]
+check_antennas -report_file $build/reports/grt_antenna.rpt
 
 estimate_parasitics -global_routing
 check_constraints

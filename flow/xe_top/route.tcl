@@ -9,12 +9,18 @@ set top_layer Metal5
 # Metal2 takes the cells' pin access and the banks' pins, so global routing
 # keeps most of it free.
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
-set congestion_iterations 30
-# The global router counts no capacity across the east model memory's supply
-# vias. Run top-r2 left 693 there, which detailed routing cleared; run top-r3
-# left 1,202, and 32 shorts at tile 0's west edge.
-set overflow_limit 1500
+# The west end's vertical tracks lie only between and beside the upright
+# memories, and 30 rounds left 14 edges there one over.
+set congestion_iterations 80
 set repair_displacement {500 400}
+
+# repair on the global routes
+# Sign-off's extraction corners, from the capacitance unit of its SPEF files
+set corner_capacitance {slow 1.12 fast 0.88}
+# The register file's read paths run the height of the west end. Run top-r8,
+# which changed their global routes, lost 0.5 ns of setup from global to
+# detailed routing.
+set grt_setup_margin 0.5
 
 # antennas
 set antenna_diode sg13g2_antennanp
