@@ -46,15 +46,15 @@ Sign-off's IR analysis assumes TopMetal2 straps running east to west over the bl
      - tile-r5
    * - ``xe_top`` with the tiles as their own runs state, fed at the points above
      - 1.5%
-     - 0.073% (0.87 mV)
-     - run top-r9
+     - 0.084% (1.00 mV)
+     - run top-r10
 
 The two drops add, so the block takes about 0.13% of the 3% per rail and leaves the rest to the chip's TopMetal2 grid and package. The power of the tiles enters the top's analysis only as their own run states it, so the top's figure is an estimate. The SRAMs' supply pins are their Metal4 bands, joined to the grid by the top's macro grids, and their power is the Liberty model's.
 
 Clocks and port budgets
 -----------------------
 
-``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics (run top-r9).
+``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics, at each corner's capacitance as sign-off reads it (run top-r10).
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +65,13 @@ Clocks and port budgets
      - Skew, slow
      - Skew, fast
    * - ``clk`` to every flop of both levels (limit 4.6 ns and 0.7 ns)
-     - 3.580 to 4.245 ns
-     - 0.665 ns
-     - 0.315 ns
+     - 3.166 to 3.855 ns
+     - 0.689 ns
+     - 0.300 ns
    * - ``fclk`` to the bridge's 85 flops
-     - 0.677 to 0.810 ns
-     - 0.134 ns
-     - 
+     - 0.675 to 0.800 ns
+     - 0.125 ns
+     - 0.051 ns
 
 The channelizer, the readout and the fabric must clock their interface registers with the same insertion as this block, because every port budget counts from the mean clock arrival at the port registers (``at_mean_arrival``).
 
@@ -133,7 +133,7 @@ What the block leaves unchecked
 - Sign-off's DRC does not check density. The block has no fill of its own beyond filler cells.
 - The kit's antenna deck counts a driver that only a higher metal joins. The stricter copy of the deck that would catch antennas at the tiles' pins in the top was not run.
 - The hand-off SPEF files are extracted with the platform's single set of rules and differ from the parasitics that sign-off extracts and judges (see *Hand-off views*).
-- ``signoff/pending`` lists the targets of the plan that stay open, with their figures: the outline's aspect, the top's starting utilization and the overflow of the top's global routing. None of them is a sign-off check.
+- ``signoff/pending`` lists the targets of the plan that stay open, with their figures: the outline's aspect and the top's starting utilization. None of them is a sign-off check.
 
 Hand-off views
 --------------
@@ -157,12 +157,12 @@ The constraints are the project's SDC read as sign-off reads it and written agai
 
 The views are extracted with the platform's single set of RC rules, so the three SPEF files are equal apart from their date line and only the cell libraries differ between corners. Sign-off extracts and times with its own settings (its SPEF files scale capacitance by 1.12 at the slow corner and by 0.88 at the fast corner), so timing of the hand-off files in OpenROAD does not repeat its figures. For the databases above the tile's worst setup slack at the slow corner in ``func`` is +0.375 ns against sign-off's +0.222 ns, and the top's worst hold slack at the fast corner is -0.134 ns against -0.078 ns. The sign-off figures are the judged ones.
 
-Every view is built from committed files and none is committed. The views of release 1.0 come from tile run tile-r5 and top run top-r9, and both are signed off.
+Every view is built from committed files and none is committed. The views of release 1.1 come from tile run tile-r5 and top run top-r10, and both are signed off.
 
 Pin order
 ---------
 
-The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The committed tables come from the final databases of runs tile-r5 and top-r4, and run top-r9's equal them, since its ECO stage moves no pin.
+The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The committed tables come from the final databases of runs tile-r5 and top-r4, and those of runs top-r9 and top-r10 equal them, since neither changes the floorplan and the ECO stage moves no pin.
 
 Each file starts with a comment line that names its generator and gives the die size, followed by the column names. The pins are listed in order along the edge, from south to north on the west and east edges and from west to east on the north and south edges.
 

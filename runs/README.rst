@@ -169,6 +169,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 295 at global route (top-r4's)
      - 0
      - 479,622
+   * - top-r10
+     - xe_top
+     - SIGNOFF PASS (run top-r4's placement and tree, global routing without overflow)
+     - +0.722 (sign-off)
+     - 0 (sign-off)
+     - +0.050 (sign-off)
+     - 0 at global route
+     - 0
+     - 478,085
    * - top-r3 ECO
      - xe_top
      - ECO on a copy of the routed database, not streamed
@@ -196,6 +205,7 @@ Records
 - ``top_r3.rst``: the top on the tile of run r4, with the ECO stage on the routed database, a trial with the model memory's register beside its pins (r3b), and its sign-off run.
 - ``top_r3_eco.rst``: the cause of DRT-1010 in the ECO stage (extraction in the editing session), and the stage rebuilt to route again only the nets that it changes, run on run top-r3's routed database.
 - ``top_r9.rst``: the ECO stage routing its nets with every other wire held, and run top-r4 with it in the chain to GDS.
-- ``xe_top_routed.png``: the routed top (run top-r9).
+- ``top_r10.rst``: global routing without overflow, with the model memories read as standard cells by the global router and the repairs timed at sign-off's extraction corners.
+- ``xe_top_routed.png``: the routed top (run top-r10).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).
