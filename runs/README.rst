@@ -206,6 +206,7 @@ Records
 - ``top_r3_eco.rst``: the cause of DRT-1010 in the ECO stage (extraction in the editing session), and the stage rebuilt to route again only the nets that it changes, run on run top-r3's routed database.
 - ``top_r9.rst``: the ECO stage routing its nets with every other wire held, and run top-r4 with it in the chain to GDS.
 - ``top_r10.rst``: global routing without overflow, with the model memories read as standard cells by the global router and the repairs timed at sign-off's extraction corners.
+- ``release_1_1.rst``: the sign-off runs, project checks and hand-off of release 1.1.
 - ``xe_top_routed.png``: the routed top (run top-r10).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

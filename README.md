@@ -2,29 +2,29 @@
 
 Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG13G2. It takes the channelizer's corner-turned stream of eight stations and one 64-channel sub-band, forms all 36 baselines, rotates each by its delay model's phase per channel, and integrates the products into six accumulator banks at one input vector per cycle on a 117.5 MHz compute clock. A host loads the delay models through an AHB-Lite slave on a 75 MHz fabric clock, and completed integrations leave on a three-slot visibility stream. The block is built as six copies of one hardened tile (`xe_tile`) and a top (`xe_top`) with eight SRAMs.
 
-![xe_top after routing (run top-r9)](runs/xe_top_routed.png)
+![xe_top after routing (run top-r10)](runs/xe_top_routed.png)
 
-Release 1.0 of the block comes from tile run tile-r5 and top run top-r9, which `make signoff` rebuilt from a clean checkout of commit 334228d (runs/release_1_0.rst). Both levels are signed off. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Run top-r9 is run top-r4 with the ECO stage that repairs the routed top's slew and capacitance. Three targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline, the top's 52% starting utilization, and the zero-overflow gate of the top's global routing, whose 295 overflow detailed routing clears.
+Release 1.1 of the block comes from tile run tile-r5 and top run top-r10, which `make signoff` rebuilt from a clean checkout of commit c29f694 (runs/release_1_1.rst). Both levels are signed off. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. The top is routed from global routes without overflow and repaired after routing by its ECO stage. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.298 ns, top +0.291 ns (sign-off); +0.659 ns flat across both levels | tile-r5, top-r9, `make check-flat-timing` |
-| Fabric clock | 13.333 ns | met (sign-off) | top-r9 |
-| Hold, slow and fast | no negative slack | tile +0.058 ns, top +0.036 ns (sign-off); +0.003 ns flat at the fast corner | tile-r5, top-r9 |
+| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.298 ns, top +0.722 ns (sign-off); +0.608 ns flat across both levels | tile-r5, top-r10, `make check-flat-timing` |
+| Fabric clock | 13.333 ns | met (sign-off) | top-r10 |
+| Hold, slow and fast | no negative slack | tile +0.058 ns, top +0.050 ns (sign-off); +0.028 ns flat at the fast corner | tile-r5, top-r10 |
 | Throughput | 1 vector per cycle | 1.000 (workload run) | `make bench` |
-| Insertion, port to any flop | at most 4.6 ns | 3.58 to 4.25 ns at the slow corner over every flop of both levels, extracted | top-r9, `make check-clock-tree` |
-| Skew, every flop of both levels | at most 0.7 ns | 0.665 ns slow, 0.315 ns fast, extracted | top-r9, `make check-clock-tree` |
-| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.184 ns at the `clk` port registers against 0.5 | top-r9 |
-| Outline | about 3.5:1 | 4.80:1 (5,081.28 × 1,058.40 um, 5.38 mm², within the 5.485 mm² goal), open | top-r9 |
-| Starting utilization | 58% tile, 52% top | 57.7% tile; each band at 52% of its own cells, whole top 41.3%, open | tile-r5, top-r9 |
-| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r9, `make check-channels` |
-| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.073% fed at the assumed TopMetal2 crossings | tile-r5, top-r9 |
-| Slew, capacitance, fanout | Liberty's limits | met on both levels; top's worst slew 0.490 ns against 0.595 ns at a model memory pin | tile-r5, top-r9 |
+| Insertion, port to any flop | at most 4.6 ns | 3.17 to 3.86 ns at the slow corner over every flop of both levels, extracted, each corner's capacitance as sign-off reads it | top-r10, `make check-clock-tree` |
+| Skew, every flop of both levels | at most 0.7 ns | 0.689 ns slow, 0.300 ns fast, extracted likewise | top-r10, `make check-clock-tree` |
+| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.318 ns at the `clk` port registers against 0.5 | top-r10 |
+| Outline | about 3.5:1 | 4.80:1 (5,081.28 × 1,058.40 um, 5.38 mm², within the 5.485 mm² goal), open | top-r10 |
+| Starting utilization | 58% tile, 52% top | 57.7% tile; each band at 52% of its own cells, whole top 41.3%, open | tile-r5, top-r10 |
+| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r10, `make check-channels` |
+| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.084% fed at the assumed TopMetal2 crossings | tile-r5, top-r10 |
+| Slew, capacitance, fanout | Liberty's limits | met on both levels; top's worst slew 0.522 ns against 0.595 ns at a model memory pin | tile-r5, top-r10 |
 | Cells | tile 18,000, top 11,000 | tile 20,061, top 10,909 (without buffers and ties) | `make synth` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r5, top-r9, runs/mutants.rst |
-| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r5, top-r9 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r5, top-r10, runs/mutants.rst |
+| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r5, top-r10 |
 | TopMetal2 spacing | 5 um where a line is wider than 5 um over 50 um | no TopMetal2 shape at either level | `make check-topmetal2` |
 
 ## Use
@@ -42,7 +42,7 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make route`, `make gds`, `make views` | the back end of the tile, and its views for the top |
 | `make top-eco` | the top's ECO stage: repairs on the routed database against extracted parasitics, in two rounds, routing only the nets that they change |
 | `make top-gds` | the top to GDS, its ECO stage included |
-| `make signoff` | every level to GDS, both sign-off runs and the project's own checks (80 minutes from a clean checkout on 8 threads; outside CI) |
+| `make signoff` | every level to GDS, both sign-off runs and the project's own checks (86 minutes from a clean checkout on 8 threads; outside CI) |
 | `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables and the IR feed points |
 | `make check-topmetal2-cases` | the TopMetal2 check on its bad inputs, each of which must give its expected verdict |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists, resolved constraints and pin order of both levels, into `build/LEVEL/handoff/` |
@@ -63,4 +63,4 @@ The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `doc/checks.rst`: the project's own checks across the levels
-- `runs/`: the table of runs and a record of each run that decided something, and the record of release 1.0
+- `runs/`: the table of runs and a record of each run that decided something, and the records of releases 1.0 and 1.1
