@@ -132,7 +132,7 @@ What the block leaves unchecked
 - The SRAMs are the kit's macros. Sign-off's DRC and LVS treat them as black boxes, and their layout in the kit has empty bit-cell arrays.
 - Sign-off's DRC does not check density. The block has no fill of its own beyond filler cells.
 - The kit's antenna deck counts a driver that only a higher metal joins. The stricter copy of the deck that would catch antennas at the tiles' pins in the top was not run.
-- The hand-off SPEF files are extracted with the platform's single set of rules and differ from the parasitics that sign-off extracts and judges (see *Hand-off views*).
+- The hand-off SPEF files carry sign-off's wire capacitance at each corner, but they come from the flow's own extraction, not sign-off's (see *Hand-off views*).
 - ``signoff/pending`` lists the targets of the plan that stay open, with their figures: the outline's aspect and the top's starting utilization. None of them is a sign-off check.
 
 Hand-off views
@@ -155,7 +155,26 @@ Hand-off views
 
 The constraints are the project's SDC read as sign-off reads it and written again by ``write_sdc``, so they need neither ``SIGNOFF_MODE`` nor the repository. Every port delay refers to the clock pin of the register nearest the mean clock arrival, and that register changes with the corner, so each of ``func`` and ``shift`` is written for every corner. On the final databases of runs tile-r4 and top-r3 the twelve files equal line for line the constraints that sign-off's timing wrote out, apart from that register and the way the 20 fF output load is written (0.020 here, in pF). Sign-off picked registers whose clock arrives up to 6.2 ps away from the ones picked here. Read back in OpenROAD, every file gives the same worst and total slacks, setup and hold, as the project's SDC in its mode and corner.
 
-The views are extracted with the platform's single set of RC rules, so the three SPEF files are equal apart from their date line and only the cell libraries differ between corners. Sign-off extracts and times with its own settings (its SPEF files scale capacitance by 1.12 at the slow corner and by 0.88 at the fast corner), so timing of the hand-off files in OpenROAD does not repeat its figures. For the databases above the tile's worst setup slack at the slow corner in ``func`` is +0.375 ns against sign-off's +0.222 ns, and the top's worst hold slack at the fast corner is -0.134 ns against -0.078 ns. The sign-off figures are the judged ones.
+The platform's extraction rules hold one nominal model. Sign-off times the slow corner with 12% more wire capacitance and the fast corner with 12% less, which its SPEF files state in their capacitance unit. The views do the same: each corner's session extracts the routed level once, writes the SPEF with the capacitance unit of its corner and times its Liberty model on that file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - File
+     - Capacitance unit
+     - Wire capacitance
+   * - ``LEVEL_slow.spef``, ``LEVEL_slow.lib``
+     - ``*C_UNIT 1.12 PF``
+     - 1.12 × nominal
+   * - ``LEVEL_typ.spef``, ``LEVEL_typ.lib``
+     - ``*C_UNIT 1 PF``
+     - nominal
+   * - ``LEVEL_fast.spef``, ``LEVEL_fast.lib``
+     - ``*C_UNIT 0.88 PF``
+     - 0.88 × nominal
+
+Resistance is nominal at every corner. A reader that honours the capacitance unit needs no scaling of its own. ``make handoff`` fails if the three files differ in anything but that unit and their date line. The top's sign-off reads the tile's slow and fast models, so the tile's boundary arcs are timed at the capacitance of their corner.
 
 Every view is built from committed files and none is committed. The views of release 1.1 come from tile run tile-r5 and top run top-r10, and both are signed off.
 

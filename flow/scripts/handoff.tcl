@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 
 set handoff $build/handoff
 set view_corners {slow typ fast}
+set corner_capacitance {slow 1.12 typ 1 fast 0.88}
 set modes {func shift}
 file mkdir $handoff
 
@@ -43,16 +44,21 @@ foreach name $expected {
   }
 }
 
-# The three spef files come from one extraction model, so they may differ in their date line only.
+# The three spef files are one extraction, each with its corner's capacitance
+# unit, so they may differ in that unit and their date line only.
 set reference {}
 foreach corner $view_corners {
   set handle [open $handoff/${level}_$corner.spef]
   set text [regsub -line {^\*DATE .*$} [read $handle] {}]
   close $handle
+  set scale [dict get $corner_capacitance $corner]
+  if {![regsub -line "^\\*C_UNIT [string map {. \\.} $scale] PF\$" $text {} text]} {
+    error "${level}_$corner.spef does not carry the capacitance unit $scale PF of its corner"
+  }
   if {$reference eq ""} {
     set reference $text
   } elseif {$text ne $reference} {
-    error "${level}_$corner.spef differs from ${level}_slow.spef beyond its date, so the corners are no longer one extraction"
+    error "${level}_$corner.spef differs from ${level}_slow.spef beyond its date and capacitance unit, so the corners are no longer one extraction"
   }
 }
 
@@ -108,9 +114,10 @@ lappend lines \
   "Each timing model is written by write_timing_model in an OpenROAD session of its own corner, from the shift" \
   "constraints so that ``scan_en`` keeps its arcs, and with no clock source latency." ""
 lappend lines \
-  "The platform's extraction rules hold a single model with no process corners. The three SPEF files are the same" \
-  "extraction and differ only in their date line, so the corners differ in the cell libraries alone (voltage and" \
-  "temperature). A receiving flow that needs RC corners must scale the parasitics itself." ""
+  "The platform's extraction rules hold a single nominal model. The three SPEF files are that extraction with the" \
+  "wire capacitance of each corner's sign-off timing, given by the capacitance unit: ``*C_UNIT 1.12 PF`` at the slow" \
+  "corner, ``1 PF`` at the typical corner and ``0.88 PF`` at the fast corner. Resistance is nominal at every" \
+  "corner. The timing models of the same corner are written on these parasitics." ""
 lappend lines \
   "The constraints are the project's SDC as sign-off reads it, resolved by write_sdc: the periods, clock uncertainty," \
   "derates, drivers, loads and port budgets of each mode, with propagated clocks. Every port delay is given against" \

@@ -4,6 +4,8 @@ source $::env(FLOW_DIR)/scripts/load.tcl
 set corner $::env(VIEW_CORNER)
 set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+# sign-off's wire capacitance at each corner, against the nominal extraction
+set corner_capacitance {slow 1.12 typ 1 fast 0.88}
 read_db $build/6_final.odb
 define_corners $corner
 read_liberty -corner $corner $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
@@ -22,9 +24,23 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "placemen
   # ci's early check of the top stands on views of the placed tile
   estimate_parasitics -placement
 } else {
+  # Sign-off scales the one nominal extraction per corner through the SPEF's
+  # capacitance unit, so the views and the hand-off files do the same.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $views/${level}_$corner.spef
+  set nominal $views/${level}_$corner.nominal.spef
+  write_spef $nominal
+  set handle [open $nominal]
+  set text [read $handle]
+  close $handle
+  file delete $nominal
+  set scale [dict get $corner_capacitance $corner]
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "the extraction of $level gives no capacitance unit of 1 PF"
+  }
+  set handle [open $views/${level}_$corner.spef w]
+  puts -nonewline $handle $text
+  close $handle
   read_spef $views/${level}_$corner.spef
 }
 
