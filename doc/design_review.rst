@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). Neither the third floorplan nor the balance by clock gate is in the released layout (see runs/), so their rows record what was found and tried. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,53 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The specification is corrected. The script's formula counts the memories' slots up to their top edge rather than over their height, which overstates the width needed, but the columns set the width here, so the released layout keeps the formula it was built with.
      - reading of the floorplan log of run top-r4
+   * - W5
+     - Band 5 falls from 34 to 31 rows (92,582 um² of rows) without a reserve for hold cells. Release 1.1's band 5 ended with 81,071 um² of cells, 87.6% of the new rows, against the 79.8% that routed, and its 67,664 um² after placement exceed the placer's density of 0.65 there, so about 7,500 um² must move west into band 4.
+     - serious
+     - No change before the first run, since the bands form one row of sites along the strip and a station's cells may spread into band 4. At 31 rows the east end overflowed in global routing (runs top-r12 and top-r13), so the band is now sized from the largest station's growth to the end of the flow (1.68 times in run top-r10) at 82% of its rows: 33 rows.
+     - runs top-r12 and top-r13 (global routing), runs top-r14, top-r18 and top-r19
+   * - W6
+     - The die margin of 4.80 um loses tracks that release 1.1 used. 43 nets of the west end ran north in the west margin beside memory A, 20 of them side by side, while a 4.80 um margin holds 18 Metal2 and Metal4 tracks.
+     - serious
+     - The west margin stayed 10.08 um, and the north, east and south margins, where 2 to 4 nets ran lengthwise, became 4.80 um. Run top-r12 then overflowed beside the visibility pins at the east edge, so every die margin is 10.08 um again.
+     - runs top-r11 and top-r12 (global routing)
+   * - W7
+     - A placement blockage does not cut rows. The input column beside tile 0 kept 126 rows (18,518 um²), and a strip 9.6 um wide beside memory B's channel was open to placement.
+     - minor
+     - The rows in the input column beside tile 0 are removed after the rows are cut, from memory B's east edge to tile 0.
+     - floorplan log of run top-r11 (126 rows removed) and the floorplan check's utilization
+   * - W8
+     - A memory slot is 84.52 um wide, not 84.36 um, so the west end's parts did not add up to its width.
+     - minor
+     - The specification is corrected.
+     - reading of the floorplan log of run top-r11
+   * - W9
+     - The width of an east column for the visibility output stage was given only for rows beside band 5 and bank 5. Over the whole core height it would be 28.32 um.
+     - minor
+     - The specification gives both widths. Either costs more die area than the band row that it saves.
+     - reading of the floorplan log
+   * - W10
+     - The tile height that a 3.5:1 outline would leave was given as about 1,100 um at 37%, while 1,449 um of die less the strip and margins leave 1,112.6 um at 35.7%.
+     - minor
+     - The specification is corrected for the new die (1,114 um at 35.6%).
+     - reading of the Floorplan section
+   * - K1
+     - The 0.15 ns margin under the 0.7 ns skew does not bound the routed skew. Between global routing and the routed database the trial's flop units moved later by 0.309 ns (``u_station0.u_gate_data``) to 0.665 ns (``u_station4.u_gate_read``). With those two units at the edges of a 0.472 ns window on the global routes, the routed skew would be 0.828 ns, and a tree at the 0.55 ns gate could reach 0.906 ns.
+     - serious
+     - The specification states that the margin covers the skew growth seen (0.09 to 0.13 ns) and is not a bound, and that the gate stops only a tree far off. The routed skew is judged at each corner by the project's clock-tree check in ``make signoff``, which fails over 0.7 ns. Balancing on arrivals predicted from the last routed run's shifts was not taken.
+     - run top-r18: 0.491 ns on the global routes and 1.016 ns routed, so the balance by clock gate was not released
+   * - K2
+     - The trial's final database broke the SRAM input slew limit at three pins of the model memories (1.43 ns against 0.595 ns at sign-off's slow capacitance), on a net driven by an ``sg13g2_buf_1`` that the ECO stage's second round added.
+     - serious
+     - Not shown to come from the clock change. The ECO stage now reads each corner's wires at sign-off's capacitance, so the memory inputs' slew check sees what sign-off sees.
+     - sign-off electrical check of run top-r18 (passed) and of the released run
+   * - K3
+     - One pad beside the driver of a gate's clock net moved its unit by 0.185 to 0.430 ns, and nothing checks the unit's latest flop against the window's end, so a pad could make that unit the latest flop and raise insertion and skew (the loader's gate ended 9 ps short of the end).
+     - minor
+     - No change. Insertion and skew after balancing are in the global-routing stage's report and are judged on the routed database by the clock-tree check.
+     - ``grt_clock_taps.rpt`` and the clock-tree check of run top-r18
+   * - K4
+     - The specification said that the west end's gates are padded on the global routes only, while the tap of ``gates_west`` took a pad after the tree was built.
+     - minor
+     - The change was not released, so the specification describes the released balance by tap.
+     - reading of the Clocking section

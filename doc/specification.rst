@@ -225,13 +225,94 @@ The top's regions are sized at 52% from the cells that each region holds. After 
      - 7,907
      - the AHB-Lite slave, the request and response registers and the synchronizers of the handshake
 
-Each band also holds its share of the 1,500 hold delay cells that the banks' inputs need (250 ``sg13g2_dlygate4sd3_1`` per band). The largest band (band 5) then needs 34 rows of 3.78 um (128.52 um).
+Each band also holds its share of the 1,500 hold delay cells that the banks' inputs need (250 ``sg13g2_dlygate4sd3_1`` per band). The largest band (band 5) then needs 34 rows of 3.78 um (128.52 um). Release 1.1's top placed 214 to 266 of them in each band (see *Where the top's area goes*).
 
 The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 250 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4 at half their capacity: 39 from the input stage and, when it does not cross memory B, the 41-bit model bus from the loader, 38.40 um for the 80 pins. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's own cells, 35,778 um², need 195.2 um of width at 52% with the two memories, less than the 250.08 um that the memories and the two columns take, so the columns set the width (the floorplan script's check counts the memories up to their top edge and asks for 197.1 um, which changes nothing). The regions are sized on the synthesized netlist, as the tile's 58% is; scan replacement then adds about 24% to every region.
 
 The die is therefore 5,081.28 × 1,058.40 um (5.38 mm²), an aspect of 4.80:1. The 3.5:1 outline of the plan would need a die about 1,452 um tall at this width, which leaves a tile about 1,097 um tall at 37% utilization. Utilization and the row order are kept and the aspect is listed as open.
 
 Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5, but never over a tile: a routing obstruction on Metal5 covers every tile, so that no top net can meet a tile's straps. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
+
+Where the top's area goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for each region of release 1.1's top (run top-r10), its free rows, its synthesized cells, its placed cells after scan and placement, its cells in the final database, and the hold delay cells placed there with the SRAM input pins that they delay. Cells are counted by the region of their logic before placement and by their centre after it. The figures come from ``scripts/region_report.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 10 10
+
+   * - Region
+     - Rows (um²)
+     - Synthesized (um²)
+     - Placed (um²)
+     - Final (um²)
+     - Hold cells
+     - SRAM pins
+   * - model column
+     - 33,136
+     - 35,778 (west end)
+     - 19,158
+     - 22,713
+     - 59
+     - 3
+   * - input column
+     - 14,094
+     -
+     - 314
+     - 764
+     - 3
+     - 5
+   * - west, above the memories
+     - 59,202
+     -
+     - 29,889
+     - 37,335
+     - 167
+     - 1
+   * - band 0 to band 4
+     - 102,837 each
+     - 39,527 to 47,104
+     - 43,270 to 61,974
+     - 52,830 to 73,334
+     - 214 to 248
+     - 73 to 78
+   * - band 5
+     - 101,541
+     - 48,160
+     - 67,664
+     - 81,071
+     - 266
+     - 74
+   * - east margin
+     - 2,591
+     - 0
+     - 1,056
+     - 2,341
+     - 0
+     - 0
+   * - total
+     - 724,748
+     - 299,224 (41.3%)
+     - 399,153 (55.1%)
+     - 478,085 (66.0%)
+     - 1,636
+     - 454
+
+The memory slots, the banks' row, the channels and the die margins hold no rows. From synthesis to the final database every region grows by 1.3 to 1.8 times: scan adds 24%, and the clock tree, repair buffers, port buffers and hold delay cells the rest. Repair placed 1,636 hold delay cells (26,700 um², 5.6% of the final cells), 214 to 266 in each band, close to the 250 a band that release 1.1 reserved. Of the SRAM pins they delay, 391 are ``A_DIN``, 54 ``A_ADDR`` and 9 ``A_WEN`` or ``A_REN``. Each band's cells also delay 89 to 136 flop inputs, and 911 of all the cells lead to an SRAM pin. A bank clock that reaches each SRAM ahead of its station's flops would save most of them, about 2,500 um² a band, which is less than one row of the band, so the clock structure is kept. Band 5, the densest, reached 79.8% in the final database and routed without a violation.
+
+To start at 52% the top's 299,224 um² of cells must sit on 575,400 um² of rows, 20.6% fewer than release 1.1 had. Three limits stand in the way:
+
+- One band height serves all six stations, which range from 39,527 to 48,160 um². With the largest station at 52% the bands together start at 47.4%. The visibility output stage is not the cause. Drawn as its own region it holds 14,943 um², and band 4 (47,104 um²) would then set 30 rows, saving about 19,200 um² of die. Its own rows would cost more: a column beside band 5 and bank 5 (rows beside tile 5 are kept clear) would be 97.44 um wide, and even with rows over the whole core height 28.32 um and a channel, at least 39,900 um² of die.
+- The west end's width is set by the two upright model memories and its two columns, and its height by the die. Its 35,778 um² of cells would need 68,800 um² of rows at 52%, against 107,000 um².
+- A band at 52% of the largest station (31 rows) leaves band 5 at 87.6% of its rows in the final database, and the east end, where band 5 also meets the 237 visibility pins, then overflowed in global routing (runs top-r12 and top-r13). Bands sized from the mean station (28 rows) would leave band 5 at 96%.
+
+The die height is set by the tile (703.08 um), the bank (191.34 um) and band 5, the width by the six tile pitches and the west end.
+
+Third attempt
+~~~~~~~~~~~~~
+
+A third floorplan removed the reserve for hold cells and sized the band from the largest station's growth to the end of the flow: 1.68 times its synthesized cells in run top-r10, at 82% of its rows, which gives 33 rows. Its input column carried its pins at a third of its tracks (58.56 um), because at half of them the nets that go down past the memories' top edge overflowed there (runs top-r11 and top-r13b), and it had no rows beside tile 0. It started at 41.7% on a die of 5,101.44 × 1,054.62 um (5,380,081 um²). Its global routing ended without overflow (runs top-r14, top-r18 and top-r19), but the wider west end lengthened the register file's read path (setup -0.385 ns on the global routes of run top-r19, against +0.776 ns on those of run top-r20 with release 1.1's floorplan), and its runs did not close (see runs/). The released floorplan is therefore release 1.1's. The attempts are listed in ``signoff/pending`` with their figures.
 
 Global routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +324,7 @@ The repairs on the global routes (slew and capacitance, the taps' second padding
 Repairs on the routed top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's routed database is repaired by an ECO stage before fill and GDS. The stage extracts the routed wires, repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair), and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns. Sign-off reads about 11% more slew at the model memories' far data pins than the flow's nominal extraction, since it times the slow corner with 12% more wire capacitance, so its limit of 0.595 ns is 0.536 ns in the flow, and 0.48 ns leaves 10% of margin. Only new and resized cells move.
+The top's routed database is repaired by an ECO stage before fill and GDS. The stage extracts the routed wires and reads them at each corner with sign-off's capacitance, 1.12 times nominal at the slow corner and 0.88 times at the fast corner. It repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair) and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns, 20% under the SRAMs' limit of 0.595 ns. It then repairs setup with a margin of 0.1 ns and hold with none, so that only misses that routing left are mended. At nominal capacitance the flow had read +0.071 ns on the register file's read path where sign-off read -0.510 ns (run top-r18), and run top-r14 left a hold miss of -0.168 ns at the fast corner that the stage did not repair. Only new and resized cells move.
 
 Their nets are routed in a scratch design read from DEF, in which every other net is held as special wiring that the router cannot move, so that the clock trunk and every other kept wire stay as they are. A net with Metal1 or Metal2 wiring within 2 um of a new or resized cell is routed again as well, because its wires can cover the new pins. Antenna diodes are added in the same design, and the routed nets' wires and the diodes are then copied into the database. The stage runs twice, because the buffers that the first round adds show their own slew only once they are routed.
 
