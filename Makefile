@@ -126,7 +126,7 @@ top-place: top-gplace
 
 top-cts: top-place
 	$(STAGE) xe_top cts 6_1_cts.odb $(TOP)/5_2_place.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,clock_trunk.tcl,cts.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/clock_trunk.tcl
+	  $(call stage_scripts,xe_top,clock_trunk.tcl clock_taps.tcl,cts.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/clock_trunk.tcl
 
 top-route: top-cts
 	$(STAGE) xe_top grt 6_2_grt.odb $(TOP)/6_1_cts.odb $(TOP_SDC) $(TILE_VIEWS) \

@@ -287,23 +287,6 @@ dict for {group iterms} $groups {
   puts [format "group %-12s %4d sinks" $group [llength $iterms]]
 }
 
-# sinks that are timed: the flops behind a gate stand for the gate
-set measured [dict create]
-dict for {group iterms} $groups {
-  foreach iterm $iterms {
-    set gated [[$iterm getInst] findITerm GCLK]
-    if {$gated eq "NULL"} {
-      dict lappend measured $group $iterm
-    } else {
-      foreach load [[$gated getNet] getITerms] {
-        if {$load ne $gated} {
-          dict lappend measured $group $load
-        }
-      }
-    }
-  }
-}
-
 # every tile and bank sink stands alone in its group
 foreach group [dict keys $groups] {
   if {[regexp {^(tile|bank)} $group] && [llength [dict get $groups $group]] != 1} {
@@ -468,104 +451,11 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# the tile's own insertion, from its timing views: the middle of its spread
-# stands for its flops
-set tile_insertion [dict create]
-set pattern {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
-foreach corner $corners {
-  set handle [open [block_views xe_tile]/xe_tile_$corner.lib]
-  set text [read $handle]
-  close $handle
-  set values {}
-  foreach kind {min max} {
-    if {![regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-      error "xe_tile_$corner.lib gives no $kind clock tree path on clk"
-    }
-    lappend values $value
-  }
-  dict set tile_insertion $corner [expr {([lindex $values 0] + [lindex $values 1]) / 2}]
-}
-puts "tile insertion $tile_insertion"
-
-# the latest arrival of a rising clock edge at a pin, in ns, at one corner
-proc arrival {pin corner} {
-  set vertex [lindex [$pin vertices] 0]
-  set paths [$vertex path_iterator rise max]
-  set found ""
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp {^\S+ (\S+) } [$path tag] -> scene] && $scene eq $corner} {
-      set found [sta::time_sta_ui [$path arrival]]
-    }
-  }
-  $paths finish
-  if {$found eq ""} {
-    error "no clock arrives at [get_full_name $pin] at $corner"
-  }
-  return $found
-}
-
-set register_pins [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  dict set register_pins [sta::sta_to_db_pin $pin] $pin
-}
-proc sta_pin {iterm} {
-  global register_pins
-  if {[dict exists $register_pins $iterm]} {
-    return [dict get $register_pins $iterm]
-  }
-  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-}
-
-# mean, earliest and latest arrival of each group
-proc group_arrivals {corner} {
-  global measured tile_insertion
-  sta::find_timing_cmd 0
-  set result [dict create]
-  dict for {group iterms} $measured {
-    set times {}
-    foreach iterm $iterms {
-      set time [arrival [sta_pin $iterm] $corner]
-      if {[string match tile* $group]} {
-        set time [expr {$time + [dict get $tile_insertion $corner]}]
-      }
-      lappend times $time
-    }
-    dict set result $group [list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
-      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
-  }
-  return $result
-}
-
-# Each tap is padded with buffers in front of it until its mean arrival at the slow
-# corner meets the latest group, the tiles' flops included. The target stays that
-# of the first round, so that no overshoot raises it again.
-set pads [dict create]
-for {set round 1} {$round <= 40} {incr round} {
-  set means [dict map {group times} [group_arrivals slow] {lindex $times 0}]
-  if {$round == 1} {
-    set target [tcl::mathfunc::max {*}[dict values $means]]
-  }
-  puts [format "round %d: target %.3f ns, earliest group %.3f ns" $round $target [tcl::mathfunc::min {*}[dict values $means]]]
-  set added 0
-  dict for {group mean} $means {
-    if {$target - $mean <= $pad_tolerance} {
-      continue
-    }
-    set tap [$block findInst clk_tap_$group]
-    set count [expr {[dict exists $pads $group] ? [dict get $pads $group] + 1 : 1}]
-    lassign [pin_location [$tap findITerm A]] x y
-    insert_buffer -buffer_cell $pad_buffer -load_pins [get_pins clk_tap_$group/A] -location [list $x $y] \
-      -buffer_name clk_pad_${group}_$count -net_name clk_pad_${group}_${count}_out
-    dict set pads $group $count
-    incr added
-  }
-  if {!$added} {
-    break
-  }
-  estimate_parasitics -placement
-}
-puts [format "taps padded in %d rounds to %.3f ns at the slow corner" $round $target]
+# Taps and clock gates. The gates west of the tiles get their pads on the
+# global routes only. The placement estimate reads their spread as 0.4 ns
+# where routed it is 0.65 ns, and a pad placed on that reading stays.
+source $::env(FLOW_DIR)/scripts/clock_taps.tcl
+balance_clock cts {estimate_parasitics -placement} 0.0 gates_west
 
 # Wide wires on the trunk from the port to the pads. Only now, because
 # insert_buffer gives each new net the rule of the net that it splits.
@@ -577,23 +467,14 @@ foreach net $trunk_nets {
 }
 detailed_placement
 foreach inst [$block getInsts] {
-  if {[string match clk_pad_* [$inst getName]]} {
+  if {[regexp {^clk_(gate)?pad_} [$inst getName]]} {
     $inst setPlacementStatus FIRM
   }
 }
 
-# tap report
 estimate_parasitics -placement
-set handle [open $build/reports/clock_taps.rpt w]
-puts $handle [format "%-12s %6s %5s  %-22s %-22s" group sinks pads "slow mean/min/max" "fast mean/min/max"]
-set slow [group_arrivals slow]
-set fast [group_arrivals fast]
-foreach group [lsort -dictionary [dict keys $tap_nets]] {
-  puts $handle [format "%-12s %6d %5d  %6.3f %6.3f %6.3f   %6.3f %6.3f %6.3f" $group \
-    [llength [dict get $measured $group]] [expr {[dict exists $pads $group] ? [dict get $pads $group] : 0}] \
-    {*}[dict get $slow $group] {*}[dict get $fast $group]]
-}
-close $handle
+file delete $build/reports/clock_taps.rpt
+report_clock_spread $build/reports/clock_taps.rpt "clock tree on the placement estimate"
 
 # The tile's abstract carries no antenna data, so a long top net into a tile pin,
 # or out of one into a top gate, can break the rule in the GDS while

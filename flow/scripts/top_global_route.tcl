@@ -97,10 +97,21 @@ foreach port $held_ports {
   set_case_analysis 0 [get_ports $port]
 }
 
-# The clock taps again, now on the global routes, and hold on the same wires.
+# The clock taps and gates again, now on the global routes, and hold on the
+# same wires. Units are padded only into a window of the skew aim less the
+# tolerance, because each pad here moves hold. Balancing to the widest unit
+# took 245 hold buffers where run top-r10 took 2, and the final route of that
+# design detoured nets across the west end by millimetres. Balancing lifts the
+# derates, and the port budgets count from the flops' mean arrival, so the
+# sdc is read again after it.
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/scripts/clock_taps.tcl
-pad_clock_taps grt $build/reports/grt_clock_taps.rpt
+set clock_report $build/reports/grt_clock_taps.rpt
+file delete $clock_report
+report_clock_spread $clock_report "global routes before balancing"
+balance_clock grt {estimate_parasitics -global_routing} \
+  [expr {$clock_skew_limit - $clock_skew_margin - $pad_tolerance}]
+read_constraints
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -177,5 +188,13 @@ report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {
   -digits 3 > $build/reports/grt_setup.rpt
 report_checks -path_delay min -scenes fast -format full_clock_expanded -digits 3 > $build/reports/grt_hold.rpt
 report_stage grt $overflow
+
+# Detailed routing starts only from a tree that leaves the margin.
+set spread [dict get [report_clock_spread $clock_report "global routes after repair"] slow]
+puts [format "clk flop skew at the slow corner %.3f ns" $spread]
+if {$spread > $clock_skew_limit - $clock_skew_margin} {
+  write_db $build/6_2_grt_skew.odb
+  error [format "clk flop skew %.3f ns over %.3f ns, see grt_clock_taps.rpt" $spread [expr {$clock_skew_limit - $clock_skew_margin}]]
+}
 
 write_db $build/6_2_grt.odb

@@ -17,6 +17,14 @@ set cts_buffer_distance 100
 set pad_buffer sg13g2_buf_2
 set pad_tolerance 0.06
 
+# The specification allows 0.7 ns of clk skew over the flops of both levels.
+# On the global routes the tree must end 0.15 ns under it. From there to the
+# routed database the top's units moved later than the tiles by up to 0.3 ns,
+# and the flops' spread grew by 0.09 to 0.12 ns in run top-r10, in its replay
+# with this balancing and in the first run with it.
+set clock_skew_limit 0.7
+set clock_skew_margin 0.15
+
 # inputs held by case analysis in func
 set held_ports {scan_en}
 
