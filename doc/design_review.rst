@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). Neither the third floorplan nor the balance by clock gate is in the released layout (see runs/), so their rows record what was found and tried. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -191,19 +191,19 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - The 0.15 ns margin under the 0.7 ns skew does not bound the routed skew. Between global routing and the routed database the trial's flop units moved later by 0.309 ns (``u_station0.u_gate_data``) to 0.665 ns (``u_station4.u_gate_read``). With those two units at the edges of a 0.472 ns window on the global routes, the routed skew would be 0.828 ns, and a tree at the 0.55 ns gate could reach 0.906 ns.
      - serious
      - The specification states that the margin covers the skew growth seen (0.09 to 0.13 ns) and is not a bound, and that the gate stops only a tree far off. The routed skew is judged at each corner by the project's clock-tree check in ``make signoff``, which fails over 0.7 ns. Balancing on arrivals predicted from the last routed run's shifts was not taken.
-     - run top-r18: 0.491 ns on the global routes and 1.016 ns routed, so the balance by clock gate was not released
+     - run top-r18 on the third floorplan: 0.491 ns on the global routes and 1.016 ns routed; run top-r21: 0.493 ns and 0.531 ns, ``make check-clock-tree``
    * - K2
      - The trial's final database broke the SRAM input slew limit at three pins of the model memories (1.43 ns against 0.595 ns at sign-off's slow capacitance), on a net driven by an ``sg13g2_buf_1`` that the ECO stage's second round added.
      - serious
      - Not shown to come from the clock change. The ECO stage now reads each corner's wires at sign-off's capacitance, so the memory inputs' slew check sees what sign-off sees.
-     - sign-off electrical check of run top-r18 (passed) and of the released run
+     - sign-off electrical check of runs top-r18 and top-r21 (passed)
    * - K3
      - One pad beside the driver of a gate's clock net moved its unit by 0.185 to 0.430 ns, and nothing checks the unit's latest flop against the window's end, so a pad could make that unit the latest flop and raise insertion and skew (the loader's gate ended 9 ps short of the end).
      - minor
      - No change. Insertion and skew after balancing are in the global-routing stage's report and are judged on the routed database by the clock-tree check.
-     - ``grt_clock_taps.rpt`` and the clock-tree check of run top-r18
+     - ``grt_clock_taps.rpt`` and the clock-tree check of run top-r21 (insertion 3.118 to 3.649 ns)
    * - K4
      - The specification said that the west end's gates are padded on the global routes only, while the tap of ``gates_west`` took a pad after the tree was built.
      - minor
-     - The change was not released, so the specification describes the released balance by tap.
+     - The specification says that the tap may take a pad after the tree is built.
      - reading of the Clocking section

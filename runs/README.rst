@@ -178,6 +178,78 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0 at global route
      - 0
      - 478,085
+   * - top-r11
+     - xe_top
+     - global routing, stopped (third floorplan at 31 rows)
+     - 
+     - 
+     - 
+     - 277 (second route)
+     - not run
+     - 
+   * - top-r12
+     - xe_top
+     - global routing, stopped (die margins 4.80 um)
+     - 
+     - 
+     - 
+     - 60 (first route)
+     - not run
+     - 
+   * - top-r13
+     - xe_top
+     - global routing, stopped (31 rows, margins 10.08 um)
+     - −1.691 (first route)
+     - −3.193
+     - −0.482
+     - 1,392 (second route)
+     - not run
+     - 480,976
+   * - top-r14
+     - xe_top
+     - GDS (third floorplan at 33 rows)
+     - +0.260
+     - 0
+     - −0.168
+     - 0 at global route
+     - 0 (router)
+     - 482,669
+   * - top-r16
+     - xe_top
+     - global routing, stopped by the skew gate (0.585 ns)
+     - +0.096
+     - 0
+     - +0.060
+     - 0 at global route
+     - not run
+     - 479,867
+   * - top-r18
+     - xe_top
+     - GDS, sign-off slack and electrical pass, port skew fails
+     - +0.327 (sign-off)
+     - 0 (sign-off)
+     - +0.029 (sign-off)
+     - 0 at global route
+     - 0 (router)
+     - 478,893
+   * - top-r19
+     - xe_top
+     - GDS, flop skew 0.949 ns, one capacitance miss
+     - +0.261 (sign-off)
+     - 0 (sign-off)
+     - +0.028 (sign-off)
+     - 0 at global route
+     - 0 (router)
+     - 483,300
+   * - top-r20
+     - xe_top
+     - GDS, flop skew 0.728 ns (release 1.1's floorplan)
+     - +0.650 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off)
+     - 0 at global route
+     - 0 (router)
+     - 478,711
    * - top-r3 ECO
      - xe_top
      - ECO on a copy of the routed database, not streamed
@@ -207,6 +279,9 @@ Records
 - ``top_r9.rst``: the ECO stage routing its nets with every other wire held, and run top-r4 with it in the chain to GDS.
 - ``top_r10.rst``: global routing without overflow, with the model memories read as standard cells by the global router and the repairs timed at sign-off's extraction corners.
 - ``release_1_1.rst``: the sign-off runs, project checks and hand-off of release 1.1.
+- ``top_r11.rst``: runs top-r11 to top-r13, the third floorplan at 31 rows, stopped at global routing.
+- ``top_r14.rst``: runs top-r14 to top-r21, the third floorplan at 33 rows, the clock balance by gate and the ECO stage at sign-off's capacitance.
+- ``release_1_2.rst``: the sign-off runs, project checks and hand-off of release 1.2.
 - ``xe_top_routed.png``: the routed top (run top-r10).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

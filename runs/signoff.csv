@@ -20,11 +20,11 @@ xe_top,core_area_um2,5.2419e+06
 xe_top,die_area_um2,5.37803e+06
 xe_top,excepted_endpoints,320
 xe_top,exceptions,9
-xe_top,hold_slack_ns,0.050479
+xe_top,hold_slack_ns,0.060682
 xe_top,max_delays_ns,8
 xe_top,period_ns,8.51
-xe_top,power_mw,147.078
-xe_top,setup_slack_ns,0.722123
+xe_top,power_mw,147.257
+xe_top,setup_slack_ns,0.436952
 xe_top,synth_cells,11393
 xe_top,timed_endpoints,37921
-xe_top,wire_length_um,1.72485e+06
+xe_top,wire_length_um,1.71586e+06
