@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so was the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -157,3 +157,33 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The specification is corrected. The script's formula counts the memories' slots up to their top edge rather than over their height, which overstates the width needed, but the columns set the width here, so the released layout keeps the formula it was built with.
      - reading of the floorplan log of run top-r4
+   * - W5
+     - Band 5 falls from 34 to 31 rows (92,582 um² of rows) without a reserve for hold cells. Release 1.1's band 5 ended with 81,071 um² of cells, 87.6% of the new rows, against the 79.8% that routed, and its 67,664 um² after placement exceed the placer's density of 0.65 there, so about 7,500 um² must move west into band 4.
+     - serious
+     - No change before the run. The bands form one row of sites along the strip, so the station's cells may spread into band 4 (66% after placement in release 1.1). The run is judged on each band's density after placement and in the final database, on global routing without overflow and on hold, and the band goes back to 33 or 34 rows if it fails.
+     - run top-r11: region report after placement and in the final database, global routing
+   * - W6
+     - The die margin of 4.80 um loses tracks that release 1.1 used. 43 nets of the west end ran north in the west margin beside memory A, 20 of them side by side, while a 4.80 um margin holds 18 Metal2 and Metal4 tracks.
+     - serious
+     - The west margin stayed 10.08 um, and the north, east and south margins, where 2 to 4 nets ran lengthwise, became 4.80 um. Run top-r12 then overflowed beside the visibility pins at the east edge, so every die margin is 10.08 um again.
+     - runs top-r11 and top-r12 (global routing), run top-r13
+   * - W7
+     - A placement blockage does not cut rows. The input column beside tile 0 kept 126 rows (18,518 um²), and a strip 9.6 um wide beside memory B's channel was open to placement.
+     - minor
+     - The rows in the input column beside tile 0 are removed after the rows are cut, from memory B's east edge to tile 0.
+     - floorplan log of run top-r11 (126 rows removed) and the floorplan check's utilization
+   * - W8
+     - A memory slot is 84.52 um wide, not 84.36 um, so the west end's parts did not add up to its width.
+     - minor
+     - The specification is corrected.
+     - reading of the floorplan log of run top-r11
+   * - W9
+     - The width of an east column for the visibility output stage was given only for rows beside band 5 and bank 5. Over the whole core height it would be 28.32 um.
+     - minor
+     - The specification gives both widths. Either costs more die area than the band row that it saves.
+     - reading of the floorplan log
+   * - W10
+     - The tile height that a 3.5:1 outline would leave was given as about 1,100 um at 37%, while 1,449 um of die less the strip and margins leave 1,112.6 um at 35.7%.
+     - minor
+     - The specification is corrected for the new die (1,114 um at 35.6%).
+     - reading of the Floorplan section

@@ -177,7 +177,9 @@ Clocking
    * - skew between the clock pins of neighbouring tiles
      - at most 0.3 ns
 
-The taps are padded twice with ``sg13g2_buf_2`` in front of the tap buffer. After the tree is built they are padded against placement estimates, and after global routing again against the global routes' parasitics, so that the routed tree meets the skew with one detailed routing. A tap is padded while the mean slow-corner arrival over its flops lies more than 0.06 ns before the latest tap's. A tile's flops count with the middle of the tile's own insertion range, which its timing view gives. Hold is repaired after the second padding on the same parasitics, with a margin of 0.1 ns.
+The tree is balanced twice with ``sg13g2_buf_2`` pads, after the tree is built against placement estimates and after global routing against the global routes at sign-off's slow capacitance. The unit of balance is a tap, or, under a tap of gated flops, each clock gate with the flops on its gated net, because the tree builder does not balance gates of different fan-out against each other (in release 1.1 the gates of the west end alone spread over 0.65 ns). A tap is padded in front of its buffer, and a gate in front of its clock pin, with the pad beside the driver of the gate's clock net, so that the long wire stays a leaf net. A tile counts with its pin arrival plus its own earliest and latest flop from its timing view. A unit is padded until its earliest flop lies inside a window that ends at the latest flop of both levels: as wide as the widest unit after the tree is built, and 0.49 ns on the global routes, which is the aim below less the pad tolerance of 0.06 ns. The SRAM clock pins follow the flops' mean arrival. The gates of the west end are padded on the global routes only. Hold is repaired after the second balance on the same parasitics, with a margin of 0.1 ns.
+
+The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, so that 0.15 ns of the 0.7 ns budget is left for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner, and against the tiles, whose trees are fixed in their views, the top's branches moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance. The margin covers the largest growth with 0.02 ns to spare. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit, and the project's clock-tree check reports the routed skew.
 
 Every tile hop crosses a channel between separately built trees. Its hold margin at the fast corner comes from the hop's own wire across the tile and from the hold requirements on the tile's chain ports, derived in *Timing constraints*. The insertion cap forbids a later clock as a cure.
 
@@ -225,11 +227,87 @@ The top's regions are sized at 52% from the cells that each region holds. After 
      - 7,907
      - the AHB-Lite slave, the request and response registers and the synchronizers of the handshake
 
-Each band also holds its share of the 1,500 hold delay cells that the banks' inputs need (250 ``sg13g2_dlygate4sd3_1`` per band). The largest band (band 5) then needs 34 rows of 3.78 um (128.52 um).
+The largest station sets the band. Band 5 (48,160 um²) needs 31 rows of 3.78 um (117.18 um) at 52%, so bands 0 to 4 start at 42 to 50%. The hold delay cells that repair adds in front of the banks' inputs are not reserved in the band, because they fit in the room that scan and the clock tree leave (see *Where the top's area goes*).
 
-The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 250 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4 at half their capacity: 39 from the input stage and, when it does not cross memory B, the 41-bit model bus from the loader, 38.40 um for the 80 pins. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's own cells, 35,778 um², need 195.2 um of width at 52% with the two memories, less than the 250.08 um that the memories and the two columns take, so the columns set the width (the floorplan script's check counts the memories up to their top edge and asks for 197.1 um, which changes nothing). The regions are sized on the synthesized netlist, as the tile's 58% is; scan replacement then adds about 24% to every region.
+The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 271 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4. The model column and the input column are the only ways down past the memories' top edge for the rest of the west end's nets too, so the pins take a third of the column's tracks: 82 pins, 59.04 um. With half of them, as in release 1.1, global routing overflowed along that edge (runs top-r11 and top-r13b). Beside tile 0 the column has no rows, so that cells cannot take its tracks. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's width, 270.72 um, is set by the two memory slots (84.52 um each) and the two columns. The regions are sized on the synthesized netlist, as the tile's 58% is. Scan replacement then adds about 24% to every region.
 
-The die is therefore 5,081.28 × 1,058.40 um (5.38 mm²), an aspect of 4.80:1. The 3.5:1 outline of the plan would need a die about 1,452 um tall at this width, which leaves a tile about 1,097 um tall at 37% utilization. Utilization and the row order are kept and the aspect is listed as open.
+The die is therefore 5,101.92 × 1,047.06 um (5.34 mm²), an aspect of 4.87:1, and the top starts at 44.1% of its free rows. The 3.5:1 outline of the plan would need a die about 1,458 um tall at this width, which leaves a tile about 1,114 um tall at 35.6% utilization. Utilization and the row order are kept and the aspect is listed as open.
+
+Where the top's area goes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table gives, for each region of release 1.1's top (run top-r10), its free rows, its synthesized cells, its placed cells after scan and placement, its cells in the final database, and the hold delay cells placed there with the SRAM input pins that they delay. Cells are counted by the region of their logic before placement and by their centre after it. The figures come from ``scripts/region_report.tcl``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 12 12 10 10
+
+   * - Region
+     - Rows (um²)
+     - Synthesized (um²)
+     - Placed (um²)
+     - Final (um²)
+     - Hold cells
+     - SRAM pins
+   * - model column
+     - 33,136
+     - 35,778 (west end)
+     - 19,158
+     - 22,713
+     - 59
+     - 3
+   * - input column
+     - 14,094
+     -
+     - 314
+     - 764
+     - 3
+     - 5
+   * - west, above the memories
+     - 59,202
+     -
+     - 29,889
+     - 37,335
+     - 167
+     - 1
+   * - band 0 to band 4
+     - 102,837 each
+     - 39,527 to 47,104
+     - 43,270 to 61,974
+     - 52,830 to 73,334
+     - 214 to 248
+     - 73 to 78
+   * - band 5
+     - 101,541
+     - 48,160
+     - 67,664
+     - 81,071
+     - 266
+     - 74
+   * - east margin
+     - 2,591
+     - 0
+     - 1,056
+     - 2,341
+     - 0
+     - 0
+   * - total
+     - 724,748
+     - 299,224 (41.3%)
+     - 399,153 (55.1%)
+     - 478,085 (66.0%)
+     - 1,636
+     - 454
+
+The memory slots, the banks' row, the channels and the die margins hold no rows. From synthesis to the final database every region grows by 1.3 to 1.8 times: scan adds 24%, and the clock tree, repair buffers, port buffers and hold delay cells the rest. Repair placed 1,636 hold delay cells (26,700 um², 5.6% of the final cells), 214 to 266 in each band, close to the 250 a band that release 1.1 reserved. Of the SRAM pins they delay, 391 are ``A_DIN``, 54 ``A_ADDR`` and 9 ``A_WEN`` or ``A_REN``. Each band's cells also delay 89 to 136 flop inputs, and 911 of all the cells lead to an SRAM pin. A bank clock that reaches each SRAM ahead of its station's flops would save most of them, but the band no longer reserves them, so the starting utilization would not change and a band's final density would fall by about 2.6 points. The clock structure is therefore kept. Band 5, the densest, reached 79.8% in the final database and routed without a violation.
+
+To start at 52% the top's 299,224 um² of cells must sit on 575,400 um² of rows, 20.6% fewer than release 1.1 had. Three limits stand in the way:
+
+- One band height serves all six stations, which range from 39,527 to 48,160 um². With the largest station at 52% the bands together start at 47.4%. The visibility output stage is not the cause. Drawn as its own region it holds 14,943 um², and band 4 (47,104 um²) would then set 30 rows, saving about 19,200 um² of die. Its own rows would cost more: a column beside band 5 and bank 5 (rows beside tile 5 are kept clear) would be 97.44 um wide, and even with rows over the whole core height 28.32 um and a channel, at least 39,900 um² of die.
+- The west end's width is set by the two upright model memories and its two columns, and its height by the die. Its 35,778 um² of cells would need 68,800 um² of rows at 52%, against 107,000 um².
+- A band at 52% of the largest station already ends near the densest band of release 1.1 once hold cells and the tree are placed. Bands sized from the mean station (28 rows) would leave band 5 at 96% in the final database.
+
+The die height is set by the tile (703.08 um), the bank (191.34 um) and band 5, the width by the six tile pitches and the west end.
 
 Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5, but never over a tile: a routing obstruction on Metal5 covers every tile, so that no top net can meet a tile's straps. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
 

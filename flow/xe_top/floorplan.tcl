@@ -44,18 +44,19 @@ set models [instances_of RM_IHPSG13_1P_64x64_c2_bm_bist]
 
 set margin [expr {21 * $site_width}]
 set channel [expr {21 * $site_width}]
-set east_margin [expr {42 * $site_width}]
 set halo [expr {10 * $site_width}]
 set pitch [expr {$tile_width + $channel}]
+set row_min_width [expr {10 * $row_height}]
 
-# Each band holds its station's logic and its share of the hold delay cells that
-# the banks' inputs need (1,500 in all), at the top's utilization.
-set hold_cells_per_band 250
-lassign [master_size sg13g2_dlygate4sd3_1] delay_width delay_height
+# The largest station sets the band. Scan, the tree, repair and hold grow a
+# station's cells by up to 1.68 times by the end of the flow (band 5 of run
+# top-r10), and a band routes at up to 82% of its rows.
+set band_growth 1.68
+set band_density 0.82
 set band_rows 0
 for {set index 0} {$index < 6} {incr index} {
-  set area [expr {[dict get $region_area band$index] + $hold_cells_per_band * $delay_width * $delay_height}]
-  set band_rows [expr {max($band_rows, int(ceil($area / $utilization / $pitch / $row_height)))}]
+  set area [expr {max([dict get $region_area band$index] / $utilization, [dict get $region_area band$index] * $band_growth / $band_density)}]
+  set band_rows [expr {max($band_rows, int(ceil($area / $pitch / $row_height)))}]
 }
 set band_height [expr {$band_rows * $row_height}]
 
@@ -83,8 +84,11 @@ set model_column [expr {ceil([dict get $region_area model] / $utilization / $mod
 set model_slot [expr {$model_width + 2 * $channel}]
 
 # The input column carries tile 0's chain inputs that lie below the memories'
-# top down from the input stage, one vertical track each on Metal2 and Metal4
-# at half their capacity.
+# top down from the input stage, one vertical track each on Metal2 and Metal4.
+# The column and the model column are the only ways down past the memories'
+# top edge for every other net of the west end as well, so the pins take a
+# third of the column's tracks.
+set input_column_share [expr {1.0 / 3}]
 set low_inputs 0
 foreach mterm [[[ord::get_db] findMaster xe_tile] getMTerms] {
   if {[regexp {^(in_|scan_in)} [$mterm getName]]} {
@@ -97,7 +101,7 @@ foreach mterm [[[ord::get_db] findMaster xe_tile] getMTerms] {
   }
 }
 set track_x 0.48
-set input_column [expr {ceil($low_inputs * 2 * $track_x / 2 / $site_width) * $site_width}]
+set input_column [expr {ceil($low_inputs * $track_x / $input_column_share / 2 / $site_width) * $site_width}]
 
 # The west end must also hold the input and bridge regions at the top's
 # utilization; it widens the input column if the columns and the area above the
@@ -112,6 +116,9 @@ if {$needed > $west_width} {
 # Tiles and memories stand on the routing grid, so that their pins meet the
 # top's tracks.
 set west_width [expr {ceil($west_width / $site_width - 1e-9) * $site_width}]
+
+# The east margin carries tile 5's scan outputs down to the ports beside the band.
+set east_margin [expr {42 * $site_width}]
 set core_x $margin
 set tile_x [expr {$core_x + $west_width}]
 set core_right [expr {$tile_x + 6 * $tile_width + 5 * $channel + $east_margin}]
@@ -156,7 +163,23 @@ lappend blockages [list $x [expr {$tile_y - $halo}] $core_right $core_top]
 foreach region $blockages {
   create_blockage -region $region
 }
-cut_rows -halo_width_x $channel -halo_width_y $halo -row_min_width [expr {10 * $row_height}]
+cut_rows -halo_width_x $channel -halo_width_y $halo -row_min_width $row_min_width
+
+# The input column beside tile 0 is kept for the routes down to the tile's
+# pins, so its rows there are removed.
+set memory_east [tcl::mathfunc::max {*}[lmap model $models {[$model getBBox] xMax}]]
+set column_low [expr {round(($tile_y - $halo) * [$block getDbUnitsPerMicron])}]
+set column_high [expr {round($model_top * [$block getDbUnitsPerMicron])}]
+set tile_west [expr {round($tile_x * [$block getDbUnitsPerMicron])}]
+set removed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $memory_east && [$box xMax] <= $tile_west && [$box yMax] > $column_low && [$box yMin] < $column_high} {
+    odb::dbRow_destroy $row
+    incr removed
+  }
+}
+puts "input column: $removed rows beside tile 0 removed"
 
 # pins
 set pin_depth 1.2
