@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so was the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -160,13 +160,13 @@ The plan was reviewed twice against the requirements before the RTL was written,
    * - W5
      - Band 5 falls from 34 to 31 rows (92,582 um² of rows) without a reserve for hold cells. Release 1.1's band 5 ended with 81,071 um² of cells, 87.6% of the new rows, against the 79.8% that routed, and its 67,664 um² after placement exceed the placer's density of 0.65 there, so about 7,500 um² must move west into band 4.
      - serious
-     - No change before the run. The bands form one row of sites along the strip, so the station's cells may spread into band 4 (66% after placement in release 1.1). The run is judged on each band's density after placement and in the final database, on global routing without overflow and on hold, and the band goes back to 33 or 34 rows if it fails.
-     - run top-r11: region report after placement and in the final database, global routing
+     - No change before the first run, since the bands form one row of sites along the strip and a station's cells may spread into band 4. At 31 rows the east end overflowed in global routing (runs top-r12 and top-r13), so the band is now sized from the largest station's growth to the end of the flow (1.68 times in run top-r10) at 82% of its rows: 33 rows.
+     - runs top-r12 and top-r13 (global routing), run top-r14 and the released run (global routing, region report of the final database)
    * - W6
      - The die margin of 4.80 um loses tracks that release 1.1 used. 43 nets of the west end ran north in the west margin beside memory A, 20 of them side by side, while a 4.80 um margin holds 18 Metal2 and Metal4 tracks.
      - serious
      - The west margin stayed 10.08 um, and the north, east and south margins, where 2 to 4 nets ran lengthwise, became 4.80 um. Run top-r12 then overflowed beside the visibility pins at the east edge, so every die margin is 10.08 um again.
-     - runs top-r11 and top-r12 (global routing), run top-r13
+     - runs top-r11 and top-r12 (global routing)
    * - W7
      - A placement blockage does not cut rows. The input column beside tile 0 kept 126 rows (18,518 um²), and a strip 9.6 um wide beside memory B's channel was open to placement.
      - minor
@@ -187,3 +187,23 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The specification is corrected for the new die (1,114 um at 35.6%).
      - reading of the Floorplan section
+   * - K1
+     - The 0.15 ns margin under the 0.7 ns skew does not bound the routed skew. Between global routing and the routed database the trial's flop units moved later by 0.309 ns (``u_station0.u_gate_data``) to 0.665 ns (``u_station4.u_gate_read``). With those two units at the edges of a 0.472 ns window on the global routes, the routed skew would be 0.828 ns, and a tree at the 0.55 ns gate could reach 0.906 ns.
+     - serious
+     - The specification states that the margin covers the skew growth seen (0.09 to 0.13 ns) and is not a bound, and that the gate stops only a tree far off. The routed skew is judged at each corner by the project's clock-tree check in ``make signoff``, which fails over 0.7 ns. Balancing on arrivals predicted from the last routed run's shifts was not taken.
+     - ``make check-clock-tree`` on the released run
+   * - K2
+     - The trial's final database broke the SRAM input slew limit at three pins of the model memories (1.43 ns against 0.595 ns at sign-off's slow capacitance), on a net driven by an ``sg13g2_buf_1`` that the ECO stage's second round added.
+     - serious
+     - Not shown to come from the clock change. The released run is held to sign-off's electrical check.
+     - sign-off electrical check of the released run
+   * - K3
+     - One pad beside the driver of a gate's clock net moved its unit by 0.185 to 0.430 ns, and nothing checks the unit's latest flop against the window's end, so a pad could make that unit the latest flop and raise insertion and skew (the loader's gate ended 9 ps short of the end).
+     - minor
+     - No change. Insertion and skew after balancing are in the global-routing stage's report and are judged on the routed database by the clock-tree check.
+     - ``grt_clock_taps.rpt`` and ``make check-clock-tree`` on the released run
+   * - K4
+     - The specification said that the west end's gates are padded on the global routes only, while the tap of ``gates_west`` took a pad after the tree was built.
+     - minor
+     - The specification says that the tap may take a pad after the tree is built.
+     - reading of the Clocking section

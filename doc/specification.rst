@@ -177,9 +177,9 @@ Clocking
    * - skew between the clock pins of neighbouring tiles
      - at most 0.3 ns
 
-The tree is balanced twice with ``sg13g2_buf_2`` pads, after the tree is built against placement estimates and after global routing against the global routes at sign-off's slow capacitance. The unit of balance is a tap, or, under a tap of gated flops, each clock gate with the flops on its gated net, because the tree builder does not balance gates of different fan-out against each other (in release 1.1 the gates of the west end alone spread over 0.65 ns). A tap is padded in front of its buffer, and a gate in front of its clock pin, with the pad beside the driver of the gate's clock net, so that the long wire stays a leaf net. A tile counts with its pin arrival plus its own earliest and latest flop from its timing view. A unit is padded until its earliest flop lies inside a window that ends at the latest flop of both levels: as wide as the widest unit after the tree is built, and 0.49 ns on the global routes, which is the aim below less the pad tolerance of 0.06 ns. The SRAM clock pins follow the flops' mean arrival. The gates of the west end are padded on the global routes only. Hold is repaired after the second balance on the same parasitics, with a margin of 0.1 ns.
+Before the leaf trees are built, every clock gate that lies more than 100 um from the centroid of its flops is moved among them, because a gate left far away gets a long gated net that the tree builder splits by cloning the gate onto the tree of the wrong tap (run top-r16). The tree is balanced twice with ``sg13g2_buf_2`` pads, after the tree is built against placement estimates and after global routing against the global routes at sign-off's slow capacitance. The unit of balance is a tap, or, under a tap of gated flops, each clock gate with the flops on its gated net, because the tree builder does not balance gates of different fan-out against each other (in release 1.1 the gates of the west end alone spread over 0.65 ns). A tap is padded in front of its buffer, and a gate in front of its clock pin, with the pad beside the driver of the gate's clock net, so that the long wire stays a leaf net. A tile counts with its pin arrival plus its own earliest and latest flop from its timing view. A unit is padded until its earliest flop lies inside a window that ends at the latest flop of both levels: as wide as the widest unit after the tree is built, and 0.49 ns on the global routes, which is the aim below less the pad tolerance of 0.06 ns. The SRAM clock pins follow the flops' mean arrival. The gates of the west end are padded one by one on the global routes only, although their tap may take a pad after the tree is built. Hold is repaired after the second balance on the same parasitics, with a margin of 0.1 ns.
 
-The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, so that 0.15 ns of the 0.7 ns budget is left for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner, and against the tiles, whose trees are fixed in their views, the top's branches moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance. The margin covers the largest growth with 0.02 ns to spare. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit, and the project's clock-tree check reports the routed skew.
+The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, which leaves 0.15 ns of the 0.7 ns budget for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner. Against the tiles, whose trees are fixed in their views, the top's units moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance, so the margin covers the growth seen with 0.02 ns to spare. It is not a bound. The units' shifts spread over 0.36 ns, and a tree whose earliest unit moved least and whose latest unit moved most would grow by that much, so the 0.55 ns gate stops only a tree that is already far off. The routed skew is judged by the project's clock-tree check at each corner with sign-off's capacitance, which ``make signoff`` runs and which fails over 0.7 ns. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit.
 
 Every tile hop crosses a channel between separately built trees. Its hold margin at the fast corner comes from the hop's own wire across the tile and from the hold requirements on the tile's chain ports, derived in *Timing constraints*. The insertion cap forbids a later clock as a cure.
 
@@ -227,11 +227,11 @@ The top's regions are sized at 52% from the cells that each region holds. After 
      - 7,907
      - the AHB-Lite slave, the request and response registers and the synchronizers of the handshake
 
-The largest station sets the band. Band 5 (48,160 um²) needs 31 rows of 3.78 um (117.18 um) at 52%, so bands 0 to 4 start at 42 to 50%. The hold delay cells that repair adds in front of the banks' inputs are not reserved in the band, because they fit in the room that scan and the clock tree leave (see *Where the top's area goes*).
+The largest station sets the band, and its size at the end of the flow sets the rows. Scan, the tree, repair and hold grow a station's cells by up to 1.68 times (band 5 of run top-r10, 48,160 um² synthesized and 81,071 um² in the final database), and a band routes at up to 82% of its rows. Band 5 therefore needs 33 rows of 3.78 um (124.74 um), where 52% of its synthesized cells alone would give 31, and the bands start at 40 to 48%. The hold delay cells are not reserved apart, since the growth includes them (see *Where the top's area goes*).
 
-The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 271 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4. The model column and the input column are the only ways down past the memories' top edge for the rest of the west end's nets too, so the pins take a third of the column's tracks: 82 pins, 59.04 um. With half of them, as in release 1.1, global routing overflowed along that edge (runs top-r11 and top-r13b). Beside tile 0 the column has no rows, so that cells cannot take its tracks. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's width, 270.72 um, is set by the two memory slots (84.52 um each) and the two columns. The regions are sized on the synthesized netlist, as the tile's 58% is. Scan replacement then adds about 24% to every region.
+The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 270 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4. The model column and the input column are the only ways down past the memories' top edge for the rest of the west end's nets too, so the pins take a third of the column's tracks: 81 pins, 58.56 um. With half of them, as in release 1.1, global routing overflowed along that edge (runs top-r11 and top-r13b). Beside tile 0 the column has no rows, so that cells cannot take its tracks. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's width, 270.24 um, is set by the two memory slots (84.52 um each) and the two columns. The regions are sized on the synthesized netlist, as the tile's 58% is. Scan replacement then adds about 24% to every region.
 
-The die is therefore 5,101.92 × 1,047.06 um (5.34 mm²), an aspect of 4.87:1, and the top starts at 44.1% of its free rows. The 3.5:1 outline of the plan would need a die about 1,458 um tall at this width, which leaves a tile about 1,114 um tall at 35.6% utilization. Utilization and the row order are kept and the aspect is listed as open.
+The die margins stay 10.08 um. Margins of 4.80 um on the north, east and south edges, which hold no supply ring, were tried in run top-r12, whose global routing overflowed beside the visibility pins at the east edge, and the west margin carries the west end's wires that run north beside memory A. The die is therefore 5,101.44 × 1,054.62 um (5.38 mm², 5,380,081 um²), an aspect of 4.84:1, and the top starts at 41.7% of its free rows. The 3.5:1 outline of the plan would need a die about 1,458 um tall at this width, which leaves a tile about 1,106 um tall at 35.9% utilization. Utilization and the row order are kept and the aspect is listed as open.
 
 Where the top's area goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -305,7 +305,7 @@ To start at 52% the top's 299,224 um² of cells must sit on 575,400 um² of rows
 
 - One band height serves all six stations, which range from 39,527 to 48,160 um². With the largest station at 52% the bands together start at 47.4%. The visibility output stage is not the cause. Drawn as its own region it holds 14,943 um², and band 4 (47,104 um²) would then set 30 rows, saving about 19,200 um² of die. Its own rows would cost more: a column beside band 5 and bank 5 (rows beside tile 5 are kept clear) would be 97.44 um wide, and even with rows over the whole core height 28.32 um and a channel, at least 39,900 um² of die.
 - The west end's width is set by the two upright model memories and its two columns, and its height by the die. Its 35,778 um² of cells would need 68,800 um² of rows at 52%, against 107,000 um².
-- A band at 52% of the largest station already ends near the densest band of release 1.1 once hold cells and the tree are placed. Bands sized from the mean station (28 rows) would leave band 5 at 96% in the final database.
+- A band at 52% of the largest station (31 rows) leaves band 5 at 87.6% of its rows in the final database, and the east end, where band 5 also meets the 237 visibility pins, then overflowed in global routing (runs top-r12 and top-r13). 33 rows routed (run top-r14). Bands sized from the mean station (28 rows) would leave band 5 at 96%.
 
 The die height is set by the tile (703.08 um), the bank (191.34 um) and band 5, the width by the six tile pitches and the west end.
 
