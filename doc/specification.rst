@@ -227,7 +227,7 @@ The top's regions are sized at 52% from the cells that each region holds. After 
      - 7,907
      - the AHB-Lite slave, the request and response registers and the synchronizers of the handshake
 
-The largest station sets the band, and its size at the end of the flow sets the rows. Scan, the tree, repair and hold grow a station's cells by up to 1.68 times (band 5 of run top-r10, 48,160 um² synthesized and 81,071 um² in the final database), and a band routes at up to 82% of its rows. Band 5 therefore needs 33 rows of 3.78 um (124.74 um), where 52% of its synthesized cells alone would give 31, and the bands start at 40 to 48%. The hold delay cells are not reserved apart, since the growth includes them (see *Where the top's area goes*).
+The largest station sets the band, and its size at the end of the flow sets the rows. Scan, the tree, repair and hold grow a station's cells by up to 1.68 times (band 5 of run top-r10, 48,160 um² synthesized and 81,071 um² in the final database), and a band routes at up to 82% of its rows. Band 5 therefore needs 33 rows of 3.78 um (124.74 um), where 52% of its synthesized cells alone would give 31, and the bands start at 40 to 49%. The hold delay cells are not reserved apart, since the growth includes them (see *Where the top's area goes*).
 
 The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 270 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4. The model column and the input column are the only ways down past the memories' top edge for the rest of the west end's nets too, so the pins take a third of the column's tracks: 81 pins, 58.56 um. With half of them, as in release 1.1, global routing overflowed along that edge (runs top-r11 and top-r13b). Beside tile 0 the column has no rows, so that cells cannot take its tracks. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's width, 270.24 um, is set by the two memory slots (84.52 um each) and the two columns. The regions are sized on the synthesized netlist, as the tile's 58% is. Scan replacement then adds about 24% to every region.
 
