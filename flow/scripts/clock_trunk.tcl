@@ -263,6 +263,32 @@ estimate_parasitics -placement
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+# Each clock gate stands among its flops. The placer left one 2,700 um west of
+# its flops (run top-r16), and the tree builder then cloned it and drove the
+# clone across three columns from the wrong tap.
+set gates_moved 0
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [[$gated getNet] getITerms] $gated]
+  if {![llength $loads]} {
+    continue
+  }
+  set xs [lmap load $loads {lindex [pin_location $load] 0}]
+  set ys [lmap load $loads {lindex [pin_location $load] 1}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [pin_location $gated] gate_x gate_y
+  if {abs($gate_x - $x) + abs($gate_y - $y) > 100.0} {
+    place_near $inst $x $y
+    incr gates_moved
+  }
+}
+detailed_placement
+puts "clock gates moved among their flops: $gates_moved"
+
 # clock sinks by group
 set clk_net [[$block findBTerm clk] getNet]
 set groups [dict create]

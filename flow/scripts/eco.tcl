@@ -23,7 +23,24 @@ set extraction [join [list \
   "write_spef $build/$source.spef"] \n]
 file delete $build/$source.spef
 exec openroad -no_init -no_splash -exit /dev/stdin << $extraction >@ stdout 2>@ stderr
-read_spef $build/$source.spef
+
+# Each corner reads the wires with sign-off's capacitance, through a copy of the
+# extraction with its capacitance unit scaled. At nominal capacitance the
+# register file's read path read +0.071 ns here and -0.510 ns in sign-off (run
+# top-r18).
+set handle [open $build/$source.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner scale} $corner_capacitance {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
+    error "the extraction of $source gives no capacitance unit of 1 PF"
+  }
+  set handle [open $build/${source}_$corner.spef w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef -corner $corner $build/${source}_$corner.spef
+}
+unset nominal text
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco${round}_electrical_before.rpt
 report_stage eco_start
 
@@ -93,8 +110,13 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Timing is left to the flow: the 138 hold cells that a repair here added on run
-# top-r4 took 325 nets to route, and the router rewired 73 clock nets beside them.
+# Setup and hold are repaired only where routing left a miss or nearly so. A
+# hold repair to the flow's margin added 138 hold cells on run top-r4, whose
+# nets the router then took with 73 clock nets beside them, and run top-r14
+# left a hold miss of -0.168 ns at the fast corner between two visibility
+# output registers.
+repair_timing -setup -setup_margin 0.1
+repair_timing -hold -hold_margin 0.0
 
 # Only new and resized cells move in legalizing, so that the other routes stay.
 set locked {}
