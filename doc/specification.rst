@@ -179,7 +179,7 @@ Clocking
 
 The tree is balanced twice with ``sg13g2_buf_2`` pads, after the tree is built against placement estimates and after global routing against the global routes at sign-off's slow capacitance. The unit of balance is a tap, or, under a tap of gated flops, each clock gate with the flops on its gated net, because the tree builder does not balance gates of different fan-out against each other (in release 1.1 the gates of the west end alone spread over 0.65 ns). A tap is padded in front of its buffer, and a gate in front of its clock pin, with the pad beside the driver of the gate's clock net, so that the long wire stays a leaf net. A tile counts with its pin arrival plus its own earliest and latest flop from its timing view. A unit is padded until its earliest flop lies inside a window that ends at the latest flop of both levels: as wide as the widest unit after the tree is built, and 0.49 ns on the global routes, which is the aim below less the pad tolerance of 0.06 ns. The SRAM clock pins follow the flops' mean arrival. The gates of the west end are padded one by one on the global routes only, although their tap may take a pad after the tree is built. Hold is repaired after the second balance on the same parasitics, with a margin of 0.1 ns.
 
-The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, which leaves 0.15 ns of the 0.7 ns budget for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner. Against the tiles, whose trees are fixed in their views, the top's units moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance, so the margin covers the growth seen with 0.02 ns to spare. It is not a bound. The units' shifts spread over 0.36 ns, and a tree whose earliest unit moved least and whose latest unit moved most would grow by that much, so the 0.55 ns gate stops only a tree that is already far off. On the third floorplan (see *Floorplan*) the same balance ended at 0.491 ns on the global routes and at 1.016 ns routed (run top-r18). The routed skew is judged by the project's clock-tree check at each corner with sign-off's capacitance, which ``make signoff`` runs and which fails over 0.7 ns. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit.
+The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, which leaves 0.15 ns of the 0.7 ns budget for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner. Against the tiles, whose trees are fixed in their views, the top's units moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance, so the margin covers the growth seen with 0.02 ns to spare. It is not a bound. The units' shifts spread over 0.36 ns, and a tree whose earliest unit moved least and whose latest unit moved most would grow by that much, so the 0.55 ns gate stops only a tree that is already far off. On release 1.1's floorplan the released tree ended at 0.493 ns on the global routes and at 0.531 ns routed and extracted (0.243 ns at the fast corner), 0.169 ns under the limit (run top-r21). On the third floorplan (see *Floorplan*) the same balance ended at 0.491 ns on the global routes and at 1.016 ns routed (run top-r18). The routed skew is judged by the project's clock-tree check at each corner with sign-off's capacitance, which ``make signoff`` runs and which fails over 0.7 ns. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit.
 
 Every tile hop crosses a channel between separately built trees. Its hold margin at the fast corner comes from the hop's own wire across the tile and from the hold requirements on the tile's chain ports, derived in *Timing constraints*. The insertion cap forbids a later clock as a cure.
 
@@ -314,7 +314,7 @@ The die height is set by the tile (703.08 um), the bank (191.34 um) and band 5, 
 Third attempt
 ~~~~~~~~~~~~~
 
-A third floorplan removed the reserve for hold cells and sized the band from the largest station's growth to the end of the flow: 1.68 times its synthesized cells in run top-r10, at 82% of its rows, which gives 33 rows. Its input column carried its pins at a third of its tracks (58.56 um), because at half of them the nets that go down past the memories' top edge overflowed there (runs top-r11 and top-r13b), and it had no rows beside tile 0. It started at 41.7% on a die of 5,101.44 × 1,054.62 um (5,380,081 um²), 0.04% more than release 1.1's, since the wider input column costs more than the band's row saves. Its global routing ended without overflow, but none of its routed runs closed. The clock arrivals at the east end, where band 5 is densest, moved up to 0.7 ns later after routing, and the flop skew reached 0.949 ns with the taps balanced on their means (run top-r19) and 1.016 ns with the balance by clock gate (run top-r18). The released floorplan is therefore release 1.1's, and the attempts are listed in ``signoff/pending`` with their figures.
+A third floorplan removed the reserve for hold cells and sized the band from the largest station's growth to the end of the flow: 1.68 times its synthesized cells in run top-r10, at 82% of its rows, which gives 33 rows. Its input column carried its pins at a third of its tracks (58.56 um), because at half of them the nets that go down past the memories' top edge overflowed there (runs top-r11 and top-r13b), and it had no rows beside tile 0. It started at 41.7% on a die of 5,101.44 × 1,054.62 um (5,380,081 um²), 0.04% more than release 1.1's, since the wider input column costs more than the band's row saves. Its global routing ended without overflow, but none of its routed runs closed. The clock arrivals at the east end, where band 5 is densest, moved far later after routing (run top-r18: the visibility register ``vis_data[36]``, at most 3.248 ns on the global routes, at 4.019 ns routed), and the flop skew reached 0.949 ns with the taps balanced on their means (run top-r19) and 1.016 ns with the balance by clock gate (run top-r18). The released floorplan is therefore release 1.1's, and the attempts are listed in ``signoff/pending`` with their figures.
 
 Global routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~

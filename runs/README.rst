@@ -250,6 +250,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0 at global route
      - 0 (router)
      - 478,711
+   * - top-r21
+     - xe_top
+     - SIGNOFF PASS (release 1.1's floorplan, clock balanced by gate, ECO at sign-off's capacitance; release 1.2)
+     - +0.437 (sign-off)
+     - 0 (sign-off)
+     - +0.061 (sign-off)
+     - 0 at global route
+     - 0
+     - 477,338
    * - top-r3 ECO
      - xe_top
      - ECO on a copy of the routed database, not streamed
@@ -282,6 +291,6 @@ Records
 - ``top_r11.rst``: runs top-r11 to top-r13, the third floorplan at 31 rows, stopped at global routing.
 - ``top_r14.rst``: runs top-r14 to top-r21, the third floorplan at 33 rows, the clock balance by gate and the ECO stage at sign-off's capacitance.
 - ``release_1_2.rst``: the sign-off runs, project checks and hand-off of release 1.2.
-- ``xe_top_routed.png``: the routed top (run top-r10).
+- ``xe_top_routed.png``: the routed top (run top-r21).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

@@ -2,29 +2,29 @@
 
 Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG13G2. It takes the channelizer's corner-turned stream of eight stations and one 64-channel sub-band, forms all 36 baselines, rotates each by its delay model's phase per channel, and integrates the products into six accumulator banks at one input vector per cycle on a 117.5 MHz compute clock. A host loads the delay models through an AHB-Lite slave on a 75 MHz fabric clock, and completed integrations leave on a three-slot visibility stream. The block is built as six copies of one hardened tile (`xe_tile`) and a top (`xe_top`) with eight SRAMs.
 
-![xe_top after routing (run top-r10)](runs/xe_top_routed.png)
+![xe_top after routing (run top-r21)](runs/xe_top_routed.png)
 
-Release 1.1 of the block comes from tile run tile-r5 and top run top-r10, which `make signoff` rebuilt from a clean checkout of commit c29f694 (runs/release_1_1.rst). Both levels are signed off. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. The top is routed from global routes without overflow and repaired after routing by its ECO stage. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization.
+Release 1.2 of the block comes from tile run tile-r5 and top run top-r21, which `make signoff` rebuilt from a clean checkout of commit be6074e (runs/release_1_2.rst). Both levels are signed off. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. The tile's timing views and every hand-off SPEF carry sign-off's wire capacitance at their corner, the top's clock tree is balanced clock gate by clock gate, and the top's ECO stage repairs the routed database at sign-off's capacitance. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization, whose third attempt routed but missed the clock skew and was not released.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.298 ns, top +0.722 ns (sign-off); +0.608 ns flat across both levels | tile-r5, top-r10, `make check-flat-timing` |
-| Fabric clock | 13.333 ns | met (sign-off) | top-r10 |
-| Hold, slow and fast | no negative slack | tile +0.058 ns, top +0.050 ns (sign-off); +0.028 ns flat at the fast corner | tile-r5, top-r10 |
+| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.298 ns, top +0.437 ns (sign-off); +0.363 ns flat across both levels | tile-r5, top-r21, `make check-flat-timing` |
+| Fabric clock | 13.333 ns | met (sign-off) | top-r21 |
+| Hold, slow and fast | no negative slack | tile +0.058 ns, top +0.061 ns (sign-off); +0.041 ns flat at the fast corner | tile-r5, top-r21 |
 | Throughput | 1 vector per cycle | 1.000 (workload run) | `make bench` |
-| Insertion, port to any flop | at most 4.6 ns | 3.17 to 3.86 ns at the slow corner over every flop of both levels, extracted, each corner's capacitance as sign-off reads it | top-r10, `make check-clock-tree` |
-| Skew, every flop of both levels | at most 0.7 ns | 0.689 ns slow, 0.300 ns fast, extracted likewise | top-r10, `make check-clock-tree` |
-| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.318 ns at the `clk` port registers against 0.5 | top-r10 |
-| Outline | about 3.5:1 | 4.80:1 (5,081.28 × 1,058.40 um, 5.38 mm², within the 5.485 mm² goal), open | top-r10 |
-| Starting utilization | 58% tile, 52% top | 57.7% tile; each band at 52% of its own cells, whole top 41.3%, open | tile-r5, top-r10 |
-| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r10, `make check-channels` |
-| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.084% fed at the assumed TopMetal2 crossings | tile-r5, top-r10 |
-| Slew, capacitance, fanout | Liberty's limits | met on both levels; top's worst slew 0.522 ns against 0.595 ns at a model memory pin | tile-r5, top-r10 |
+| Insertion, port to any flop | at most 4.6 ns | 3.12 to 3.65 ns at the slow corner over every flop of both levels, extracted, each corner's capacitance as sign-off reads it | top-r21, `make check-clock-tree` |
+| Skew, every flop of both levels | at most 0.7 ns | 0.531 ns slow, 0.243 ns fast, extracted likewise; 0.493 ns on the global routes against the flow's gate of 0.55 ns | top-r21, `make check-clock-tree` |
+| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.275 ns at the `clk` port registers against 0.5 | top-r21 |
+| Outline | about 3.5:1 | 4.80:1 (5,081.28 × 1,058.40 um, 5,378,027 um², within the 5.485 mm² goal), open | top-r21 |
+| Starting utilization | 58% tile, 52% top | 57.7% tile; whole top 41.3%, open after three attempts (the third, 41.7% on 5,380,081 um², missed the clock skew) | tile-r5, top-r21, top-r19 |
+| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r21, `make check-channels` |
+| Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.115% fed at the assumed TopMetal2 crossings | tile-r5, top-r21 |
+| Slew, capacitance, fanout | Liberty's limits | met on both levels; top's worst slew 0.443 ns against 0.595 ns at a model memory pin | tile-r5, top-r21 |
 | Cells | tile 18,000, top 11,000 | tile 20,061, top 10,909 (without buffers and ties) | `make synth` |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r5, top-r10, runs/mutants.rst |
-| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r5, top-r10 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r5, top-r21, runs/mutants.rst |
+| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r5, top-r21 |
 | TopMetal2 spacing | 5 um where a line is wider than 5 um over 50 um | no TopMetal2 shape at either level | `make check-topmetal2` |
 
 ## Use
