@@ -10,20 +10,22 @@ Release 1.2 is built from tile run tile-r5 and top run top-r21, at commit be6074
     signoff run signoff/xe_tile.toml -j 4 --release --out build/signoff-release/xe_tile
     signoff run signoff/xe_top.toml -j 8 --release --out build/signoff-release/xe_top
 
-The databases that ``make signoff`` built are byte for byte those of the recorded runs: SAMEDB
+The databases that ``make signoff`` built are byte for byte those of the recorded runs: the tile's ``6_final.def`` equals run tile-r5's, and the top's ``6_2_grt.odb``, ``6_3_route.odb``, ``6_4_eco.odb`` and ``6_final.def`` equal run top-r21's.
 
 Sign-off
 --------
 
-``make signoff`` ran each level's sign-off and then the project's checks, and exited EXITCODE after MINUTES minutes::
+``make signoff`` ran each level's sign-off and then the project's checks, and exited 0 after 102 minutes (6,134 s, with the hand-off and the release runs beside its last half hour)::
 
-    TILEVERDICT
-    TOPVERDICT
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-The two release runs, which fail on any open item, followed in the same checkout, side by side, and passed::
+The two release runs, which fail on any open item, ran in the same checkout beside the end of ``make signoff`` once the databases existed, and passed (563 s for the tile, 736 s for the top)::
 
-    TILEREL
-    TOPREL
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+A first release run of the top was started by mistake in another checkout, whose build folder held run top-r14's databases, and failed there (setup -0.169 ns, hold -0.089 ns, port skew 0.697 ns, record). Its result does not describe this release and was set aside.
 
 .. list-table::
    :header-rows: 1
@@ -73,31 +75,33 @@ Project checks
    * - Check
      - Result
    * - four-state reset
-     - FOURSTATE
+     - PASS (792 samples)
    * - scan chains and shift
-     - SCAN
+     - PASS on both levels
    * - tile channels
-     - CHANNELS
+     - PASS
    * - clock tree
-     - CLOCKTREE
+     - PASS: ``clk`` insertion 3.118 to 3.649 ns and skew 0.531 ns at the slow corner, 0.243 ns at the fast corner
    * - flat timing
-     - FLAT
+     - PASS at both corners in both modes; worst setup +0.363 ns slow, worst hold +0.041 ns fast
    * - TopMetal2 spacing
-     - TM2
+     - PASS, no TopMetal2 shape on either level
    * - pin order
-     - PINS
+     - PASS, 292 tile and 408 top pins equal to the committed tables
    * - IR feed points
-     - POWERSRC
+     - PASS
 
 Hand-off
 --------
 
-HANDOFF
+``make handoff`` wrote both levels' views into ``build/LEVEL/handoff/`` in 153 s: GDS, LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist with and without supply pins, the constraints of each mode at each corner, and the pin order. The SPEF files of both levels carry ``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF`` at the slow, typical and fast corners, and the timing models were written on them. The stage's check of the units stopped as it should on a copy of the tile's views whose fast SPEF carried ``1 PF``::
+
+    Error: handoff.tcl, 63 xe_tile_fast.spef does not carry the capacitance unit 0.88 PF of its corner
 
 What was run
 ------------
 
-``make ci`` passed with an empty ``HOME`` on a clone of the release commit (CITIME). The back-end commands ran inside ``make signoff``, and ``make project-checks``, ``make check-pin-order`` and ``make check-power-sources`` inside its checks. PINORDER
+``make ci`` passed with an empty ``HOME`` on a clone of the release commit (642 s, 4 threads). The back-end commands ran inside ``make signoff``, and ``make project-checks``, ``make check-pin-order`` and ``make check-power-sources`` inside its checks. ``make pin-order`` and ``make power-sources``, which rewrite committed files, were not run in the release checkout. Their checks passed, and they compare the same output with the committed files.
 
 Not checked
 -----------

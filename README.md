@@ -42,7 +42,7 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make route`, `make gds`, `make views` | the back end of the tile, and its views for the top |
 | `make top-eco` | the top's ECO stage: repairs on the routed database against extracted parasitics, in two rounds, routing only the nets that they change |
 | `make top-gds` | the top to GDS, its ECO stage included |
-| `make signoff` | every level to GDS, both sign-off runs and the project's own checks (86 minutes from a clean checkout on 8 threads; outside CI) |
+| `make signoff` | every level to GDS, both sign-off runs and the project's own checks (86 to 102 minutes from a clean checkout on 8 threads; outside CI) |
 | `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables and the IR feed points |
 | `make check-topmetal2-cases` | the TopMetal2 check on its bad inputs, each of which must give its expected verdict |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists, resolved constraints and pin order of both levels, into `build/LEVEL/handoff/` |
@@ -63,4 +63,4 @@ The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `doc/checks.rst`: the project's own checks across the levels
-- `runs/`: the table of runs and a record of each run that decided something, and the records of releases 1.0 and 1.1
+- `runs/`: the table of runs and a record of each run that decided something, and the records of releases 1.0, 1.1 and 1.2
