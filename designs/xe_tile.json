@@ -32,7 +32,8 @@
       "rtl/xe_reset_sync.v",
       "rtl/xe_sram_bank.v",
       "rtl/xe_sram_model.v",
-      "rtl/xe_ahb_slave.v",
+      "rtl/xe_revision.v",
+    "rtl/xe_ahb_slave.v",
       "rtl/xe_bridge_compute.v",
       "rtl/xe_regfile.v",
       "rtl/xe_model_memory.v",

@@ -15,6 +15,7 @@
     "rtl/xe_reset_sync.v",
     "rtl/xe_sram_bank.v",
     "rtl/xe_sram_model.v",
+    "rtl/xe_revision.v",
     "rtl/xe_ahb_slave.v",
     "rtl/xe_bridge_compute.v",
     "rtl/xe_regfile.v",

@@ -121,7 +121,7 @@ The slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned addresses. Ev
      - ``ID``
      - RO
      - 0x58450001
-     - block identifier; writes get ERROR
+     - block identifier; bits 7:0 are the revision (0x01), which a metal-only fix bumps; writes get ERROR
    * - 0x004
      - ``CTRL``
      - WO

@@ -24,7 +24,16 @@ module xe_ahb_slave (
     input  wire        compute_rst_n
 );
 
-    localparam [31:0] ID = 32'h5845_0001;
+    localparam [23:0] ID_BASE = 24'h58_4500;
+    localparam [7:0] REVISION = 8'h01;
+
+    wire [7:0] revision;
+
+    xe_revision #(
+        .VALUE (REVISION)
+    ) u_revision (
+        .revision (revision)
+    );
 
     wire ack_seen;
     wire compute_running;
@@ -114,7 +123,7 @@ module xe_ahb_slave (
         if (!frst_n) begin
             hrdata <= 32'd0;
         end else begin
-            hrdata <= finish ? response_data : ID;
+            hrdata <= finish ? response_data : {ID_BASE, revision};
         end
     end
 
