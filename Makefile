@@ -24,8 +24,8 @@ synth_inputs = $(1) $(call rtl_files,$(1)) flow/scripts/synth.tcl flow/scripts/a
 synth_command = env VERILOG_FILES="$(call rtl_files,$(1))" VERILOG_INCLUDE_DIRS="$(call rtl_includes,$(1))" \
   CLOCK_PERIOD=$(call clock_period,$(1)) yosys -c flow/scripts/synth.tcl
 
-# The second round of the top's ECO repairs what the first one's new nets show
-# once routed.
+# The second round of an ECO repairs what the first one's new nets show once
+# routed.
 ECO_ROUNDS := 2
 
 TILE := $(BUILD_ROOT)/xe_tile
@@ -35,7 +35,7 @@ TILE_VIEWS := $(TILE)/views/xe_tile.lef $(TILE)/views/xe_tile_slow.lib $(TILE)/v
 
 .PHONY: all flow place synth floorplan gplace views ci-flow check-floorplan clean-flow
 .PHONY: tile-synth tile-floorplan tile-scan tile-pdn tile-gplace tile-place tile-views
-.PHONY: route gds tile-cts tile-grt tile-route tile-finish tile-gds
+.PHONY: route gds tile-cts tile-grt tile-route tile-eco tile-finish tile-gds
 .PHONY: top-synth top-floorplan top-scan top-pdn top-gplace top-place top-cts top-route top-eco top-finish top-gds
 
 all: flow
@@ -49,6 +49,7 @@ gds: tile-gds
 views: tile-views
 
 include verify.mk
+include eco.mk
 
 # tile
 tile-synth:
@@ -68,7 +69,7 @@ tile-pdn: tile-scan
 
 tile-gplace: tile-pdn
 	$(STAGE) xe_tile gplace 5_1_gplace.odb $(TILE)/4_pdn.odb $(TILE_SDC) \
-	  $(call stage_scripts,xe_tile,global_place.tcl stitch.tcl,place.tcl) -- env SDC_FILE=$(TILE_SDC) $(OPENROAD) flow/scripts/global_place.tcl
+	  $(call stage_scripts,xe_tile,global_place.tcl spares.tcl spare_mix.tcl stitch.tcl,place.tcl) -- env SDC_FILE=$(TILE_SDC) $(OPENROAD) flow/scripts/global_place.tcl
 
 tile-place: tile-gplace
 	$(STAGE) xe_tile place 5_2_place.odb $(TILE)/5_1_gplace.odb $(TILE_SDC) \
@@ -76,7 +77,7 @@ tile-place: tile-gplace
 
 tile-cts: tile-place
 	$(STAGE) xe_tile cts 6_1_cts.odb $(TILE)/5_2_place.odb $(TILE_SDC) \
-	  $(call stage_scripts,xe_tile,cts.tcl,cts.tcl) -- env SDC_FILE=$(TILE_SDC) $(OPENROAD) flow/scripts/cts.tcl
+	  $(call stage_scripts,xe_tile,cts.tcl clock_gates.tcl,cts.tcl) -- env SDC_FILE=$(TILE_SDC) $(OPENROAD) flow/scripts/cts.tcl
 
 tile-grt: tile-cts
 	$(STAGE) xe_tile grt 6_2_grt.odb $(TILE)/6_1_cts.odb $(TILE_SDC) \
@@ -86,9 +87,19 @@ tile-route: tile-grt
 	$(STAGE) xe_tile route 6_3_route.odb $(TILE)/6_2_grt.odb \
 	  $(call stage_scripts,xe_tile,detail_route.tcl,route.tcl) -- $(OPENROAD) flow/scripts/detail_route.tcl
 
-tile-finish: tile-route
-	$(STAGE) xe_tile finish 6_final.odb $(TILE)/6_3_route.odb $(TILE_SDC) \
-	  $(call stage_scripts,xe_tile,finish.tcl,route.tcl) -- env SDC_FILE=$(TILE_SDC) $(OPENROAD) flow/scripts/finish.tcl
+# Paths that the tree's repair leaves with slack lost up to 0.4 ns once routed
+# and read at sign-off's capacitance (runs tile-r8 and tile-r9), so the routed
+# tile is repaired like the top.
+tile-eco: tile-route
+	$(STAGE) xe_tile eco 6_4_eco.odb $(TILE)/6_3_route.odb $(TILE_SDC) \
+	  $(call stage_scripts,xe_tile,eco.tcl eco_route.tcl eco_splice.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TILE_SDC) sh -c \
+	  'for round in $$(seq $(ECO_ROUNDS)); do export ECO_ROUND=$$round; $(OPENROAD) flow/scripts/eco.tcl && \
+	  $(OPENROAD) flow/scripts/eco_route.tcl && $(OPENROAD) flow/scripts/eco_splice.tcl || exit 1; done'
+
+tile-finish: tile-eco
+	$(STAGE) xe_tile finish 6_final.odb $(TILE)/6_4_eco.odb $(TILE_SDC) \
+	  $(call stage_scripts,xe_tile,finish.tcl,route.tcl) -- env SDC_FILE=$(TILE_SDC) ROUTED_CHECKPOINT=6_4_eco.odb \
+	  $(OPENROAD) flow/scripts/finish.tcl
 
 tile-gds: tile-finish
 	$(STAGE) xe_tile gds 6_final.gds $(TILE)/6_final.def flow/scripts/gds.py flow/xe_tile/design.tcl -- \
@@ -118,7 +129,7 @@ top-pdn: top-scan
 
 top-gplace: top-pdn
 	$(STAGE) xe_top gplace 5_1_gplace.odb $(TOP)/4_pdn.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,global_place.tcl stitch.tcl,place.tcl preplace.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/global_place.tcl
+	  $(call stage_scripts,xe_top,global_place.tcl spares.tcl spare_mix.tcl stitch.tcl,place.tcl preplace.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/global_place.tcl
 
 top-place: top-gplace
 	$(STAGE) xe_top place 5_2_place.odb $(TOP)/5_1_gplace.odb $(TOP_SDC) $(TILE_VIEWS) \
@@ -126,7 +137,7 @@ top-place: top-gplace
 
 top-cts: top-place
 	$(STAGE) xe_top cts 6_1_cts.odb $(TOP)/5_2_place.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,clock_trunk.tcl clock_taps.tcl,cts.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/clock_trunk.tcl
+	  $(call stage_scripts,xe_top,clock_trunk.tcl clock_taps.tcl clock_gates.tcl,cts.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/clock_trunk.tcl
 
 top-route: top-cts
 	$(STAGE) xe_top grt 6_2_grt.odb $(TOP)/6_1_cts.odb $(TOP_SDC) $(TILE_VIEWS) \

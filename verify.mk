@@ -44,7 +44,7 @@ ci: model cases-check function ci-flow early
 
 # the project's own checks across the levels
 .PHONY: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
-  check-topmetal2-cases check-pin-order pin-order project-checks
+  check-topmetal2-cases check-pin-order pin-order check-spares check-revision check-spares-cases project-checks
 
 check-reset:
 	scripts/four_state_sim.sh
@@ -91,6 +91,34 @@ check-topmetal2-cases:
 	done; \
 	if [ $$status = 0 ]; then echo "topmetal2 cases: PASS"; else echo "topmetal2 cases: FAIL"; exit 1; fi
 
+# spare reach on both levels, and the revision cells of the top
+check-spares:
+	status=0; \
+	DB=$(TILE)/$(TILE_FINAL) $(OPENROAD) scripts/check_spares.tcl || status=1; \
+	DB=$(TOP)/$(TOP_FINAL) $(OPENROAD) scripts/check_spares.tcl || status=1; \
+	exit $$status
+
+check-revision:
+	DB=$(TOP)/$(TOP_FINAL) $(OPENROAD) scripts/check_revision.tcl
+
+# each spoiled copy of a final database must fail its check
+SPARE_CASES := $(BUILD_ROOT)/checks/spare-cases
+spare_case = mkdir -p $(SPARE_CASES) && \
+  LEVEL_DB=$(2) CASE=$(1) OUT=$(SPARE_CASES)/$(1).odb $(OPENROAD) tests/cases/spares/make_cases.tcl \
+  > $(SPARE_CASES)/$(1).log 2>&1 || { echo "$(1): the case was not written"; exit 1; }; \
+  if DB=$(SPARE_CASES)/$(1).odb $(OPENROAD) scripts/$(3) > $(SPARE_CASES)/$(1).check.log 2>&1; then \
+  echo "$(1): passed, expected a failure"; status=1; else echo "$(1): $$(tail -1 $(SPARE_CASES)/$(1).check.log)"; fi
+
+check-spares-cases:
+	status=0; \
+	$(call spare_case,spare_one_cluster,$(TILE)/$(TILE_FINAL),check_spares.tcl); \
+	$(call spare_case,spare_gate_in_use,$(TOP)/$(TOP_FINAL),check_spares.tcl); \
+	$(call spare_case,spare_cell_moved,$(TILE)/$(TILE_FINAL),check_spares.tcl); \
+	$(call spare_case,revision_twin_moved,$(TOP)/$(TOP_FINAL),check_revision.tcl); \
+	$(call spare_case,revision_both_connected,$(TOP)/$(TOP_FINAL),check_revision.tcl); \
+	$(call spare_case,revision_cell_removed,$(TOP)/$(TOP_FINAL),check_revision.tcl); \
+	if [ $$status = 0 ]; then echo "spare cases: PASS"; else echo "spare cases: FAIL"; exit 1; fi
+
 # the committed pin order tables against the final databases, and their regeneration
 check-pin-order:
 	status=0; \
@@ -115,7 +143,7 @@ check-power-sources:
 	  echo "power sources: PASS"; else echo "power sources: FAIL (make power-sources)"; exit 1; fi
 
 project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
-  check-pin-order check-power-sources
+  check-pin-order check-power-sources check-spares check-revision
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 .PHONY: signoff

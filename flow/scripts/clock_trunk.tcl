@@ -418,10 +418,13 @@ foreach inst [$block getInsts] {
     lappend leaf_nets [[$gated getNet] getName]
   }
 }
+source $::env(FLOW_DIR)/scripts/clock_gates.tcl
+set gates_before_tree [clock_gate_enables]
 clock_tree_synthesis -clk_nets [join $leaf_nets] -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load -apply_ndr none
+check_clock_gate_clones $gates_before_tree
 
 # The tree builder leaves some roots of long gated nets with 16 loads, over the
 # Liberty limit of 8. Their loads are split among added buffers of the root's

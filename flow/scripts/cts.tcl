@@ -21,10 +21,13 @@ estimate_parasitics -placement
 repair_design
 
 # tree
+source $::env(FLOW_DIR)/scripts/clock_gates.tcl
+set gates_before_tree [clock_gate_enables]
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter \
   -distance_between_buffers $cts_buffer_distance -repair_clock_nets -dont_use_dummy_load
+check_clock_gate_clones $gates_before_tree
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, so the sdc is read

@@ -8,6 +8,10 @@ read_constraints
 set_layers_and_rc
 source $::env(FLOW_DIR)/$level/cts.tcl
 source $::env(FLOW_DIR)/$level/route.tcl
+# sign-off's extraction corners, where the level's settings name none (the tile)
+if {![info exists corner_capacitance]} {
+  set corner_capacitance {slow 1.12 fast 0.88}
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # parasitics of the routed wires, as the sign-off reads them

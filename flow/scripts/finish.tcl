@@ -22,7 +22,24 @@ write_def $build/6_final.def
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+
+# Each corner reads the wires with sign-off's capacitance, through a copy of the
+# extraction with its capacitance unit scaled, as in the ECO stage.
+set corner_capacitance {slow 1.12 fast 0.88}
+set handle [open $build/6_final.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner scale} $corner_capacitance {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
+    error "the extraction of $level gives no capacitance unit of 1 PF"
+  }
+  set handle [open $build/reports/final_$corner.spef w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef -corner $corner $build/reports/final_$corner.spef
+  file delete $build/reports/final_$corner.spef
+}
+unset nominal text
 
 check_constraints
 report_clock_latency -digits 3 > $build/reports/final_latency.rpt

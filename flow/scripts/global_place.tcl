@@ -17,6 +17,7 @@ if {$failed} {
 }
 set overflow [lindex [regexp -all -inline -line {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $output] end]
 
+source $::env(FLOW_DIR)/scripts/spares.tcl
 source $::env(FLOW_DIR)/scripts/stitch.tcl
 
 estimate_parasitics -placement

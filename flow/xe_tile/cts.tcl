@@ -18,7 +18,9 @@ set port_delay_cell sg13g2_dlygate4sd3_1
 set port_delay_diode sg13g2_antennanp
 
 # repair
-# The lanes' adders read about 0.2 ns better after the tree than once routed
-# and extracted, so setup is repaired to a margin here.
-set setup_margin 0.3
-set hold_margin 0.05
+# Paths read up to 0.34 ns better after the tree than once routed and read at
+# sign-off's capacitance (run tile-r8: +0.314 ns here, -0.023 ns at the end), so
+# setup is repaired to a margin here. Hold at the chain ports lost up to
+# 0.06 ns (scan_out[2] at -0.006 ns after a repair to 0.05 ns, run tile-r7).
+set setup_margin 0.45
+set hold_margin 0.1

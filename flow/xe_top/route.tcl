@@ -34,8 +34,9 @@ set route_iterations 64
 # The ECO's routing holds every other wire, except those on Metal1 and Metal2
 # within this distance of a cell that it adds or resizes.
 set eco_release_halo 2.0
-# Sign-off reads 11% more slew at the memories' far pins than the flow's
-# extraction, so 0.595 ns there is 0.536 ns here, less 10%.
+# The ECO stage reads the wires at sign-off's capacitance, and this limit lies
+# 20% under the memories' 0.595 ns, because a buffer that a round adds shows
+# its own slew only once it is routed.
 set eco_memory_slew 0.48
 set eco_memory_buffer sg13g2_buf_2
 
