@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set round $::env(ECO_ROUND)
-load_design $build/6_4_eco_grt.odb
+set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "6_4_eco"}]
+load_design $build/${prefix}_grt.odb
 set ::clock_tree_built 1
 read_constraints
 set_layers_and_rc
@@ -98,7 +99,7 @@ foreach net [$block getNets] {
   }
 }
 
-set handle [open $build/6_4_eco_wires.tcl]
+set handle [open $build/${prefix}_wires.tcl]
 set routed 0
 set diodes 0
 foreach line [split [read $handle] \n] {
@@ -142,17 +143,17 @@ if {$rewired ne {}} {
 }
 
 if {[check_antennas -report_file $build/reports/eco${round}_antenna.rpt]} {
-  write_db $build/6_4_eco_antenna.odb
+  write_db $build/${prefix}_antenna.odb
   error "antenna violations after the ECO, see eco_antenna.rpt"
 }
-write_db $build/6_4_eco.odb
+write_db $build/${prefix}.odb
 
 # timing on the routed result
 # Extraction rewrites the wiring in the database, so it comes after writing it.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_4_eco.spef
-read_spef $build/6_4_eco.spef
+write_spef $build/${prefix}.spef
+read_spef $build/${prefix}.spef
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco${round}_electrical_after.rpt
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} \
   -digits 3 > $build/reports/eco${round}_setup.rpt
