@@ -372,3 +372,41 @@ IR feed points
 --------------
 
 Sign-off's IR analysis feeds the top at the points listed in ``signoff/xe_top.power.toml``: every crossing of the top's TopMetal1 straps with the TopMetal2 straps that the chip is assumed to run over the block (see the integration notes). ``make power-sources`` writes the file with ``scripts/power_sources.tcl`` from the top's final database, and ``make check-power-sources`` writes it again into ``build/checks/`` and fails when the committed file differs, so that a change of the grid cannot leave sign-off feeding points that lie off the straps. The check was seen to fail on a copy of the committed file with one VDD point moved by 20 um.
+
+Spare reach
+-----------
+
+``scripts/check_spares.tcl`` reads a final database and finds the spare clusters by name (``spare_UNIT_...``) and the registers (every cell with a clock and an output pin that is not a spare). A cluster is complete while it holds the whole mix of the specification with its tie cells, every gate and flop input other than a flop's clock and scan pins is on a tie net of its own cluster, no gate output drives a net, the gates and ties are kept from repair (``dont_touch``), and every cell lies within 30 um of the cluster's centre (counted as a route runs). The check fails when there is no complete cluster, or when a register lies farther than the reach from the centre of every complete cluster (the spare reach of ``flow/scripts/spare_mix.tcl`` for the database's level). It prints the farthest register and its nearest cluster. ``make check-spares`` runs it on both levels' final databases and is part of ``make project-checks``.
+
+Revision cells
+--------------
+
+``scripts/check_revision.tcl`` reads the top's final database and counts the cells of ``u_ahb.u_revision``. It fails unless there are sixteen, one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each of the eight bits, all kept from repair, with exactly one cell of each pair driving exactly one load and the other driving none, the two cells of each pair abutting in one row, and the value that the connections give equal to ``REVISION`` in ``rtl/xe_ahb_slave.v``. ``make check-revision`` runs it and is part of ``make project-checks``.
+
+``make check-spares-cases`` spoils copies of the final databases with ``tests/cases/spares/make_cases.tcl`` and requires each check to fail on them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Case
+     - Change
+     - Check
+   * - ``spare_one_cluster``
+     - every spare cluster of the tile but one removed
+     - spare reach
+   * - ``spare_gate_in_use``
+     - one NAND of every cluster of the top drives a net
+     - spare reach
+   * - ``spare_cell_moved``
+     - one tie cell of every cluster of the tile moved 200 um east
+     - spare reach
+   * - ``revision_both_connected``
+     - bit 0's open cell joined to the multiplexer input as well
+     - revision cells
+   * - ``revision_twin_moved``
+     - bit 3's tie-low cell moved 20 um from its twin
+     - revision cells
+   * - ``revision_cell_removed``
+     - bit 7's tie-high cell removed
+     - revision cells

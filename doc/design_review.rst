@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +207,68 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The specification says that the tap may take a pad after the tree is built.
      - reading of the Clocking section
+   * - E1
+     - A spare flop tied off at its clock, scan enable and data and kept from the tree builder cannot pass the flow. The constraint check stops on a register clock pin without a clock, the stitching and the scan check stop on a scan flop on no chain, and a ``dont_touch`` flop stops the tree builder. Added to a routed database it would need a new sink on a built tree and a rewired chain.
+     - serious
+     - Spare flops are clocked from an ungated clock net, take ``scan_en``, are stitched like every flop and are left to the tree builder, with only data and reset tied. They exist before stitching, so both levels are placed again.
+     - the scan shift simulation and the clock-tree check on both levels' final databases, and the full sign-off
+   * - E2
+     - The tile's outline leaves no room for spares in its sizing. 184 rows hold 314,847 um² at 58% against 313,387 um² of cells, so more than about 1,460 um² counted there adds a row (790.08 × 706.86 um, 558,476 um², over the 555,500 um² goal).
+     - serious
+     - The tile keeps 184 rows. Spares are not counted in its sizing, and utilization is given with and without them.
+     - sign-off ``size`` and the die area goal; the tile's floorplan log (184 rows)
+   * - E3
+     - An ``[[allow]]`` entry for spares fails. The structure check reports a constant output only at an output port, and an entry that matches nothing fails, as would dropping the existing entries.
+     - serious
+     - No entry for spares; the existing entries stay.
+     - sign-off ``structure`` on both levels
+   * - E4
+     - The tile has no revision. ``ID`` lives in the top's AHB-Lite slave and the tile has no read path, so a tile trial that bumps the revision changes nothing.
+     - serious
+     - The revision is ``ID[7:0]`` in the top, bumped for a metal-only fix at either level. The tile's trial changes something visible at its ports.
+     - the tile's trial record
+   * - E5
+     - Unused revision cells are removed (``opt_clean -purge``, dead-logic removal, tie repair), and a trial from 0x01 to 0x02 would still pass by swapping two bits' nets.
+     - serious
+     - The revision cells get the spares' protection, the trial sets 0xFE so that all eight bits flip, and a project check counts the sixteen cells.
+     - ``make check-revision`` and its cases, the top's trial record
+   * - E6
+     - The trial's sign-off cannot pass the held testbench, which expects 0x58450001, and the frozen and equivalence checks see only functional mode.
+     - minor
+     - The trial's sign-off leaves out the bench and the gate simulation and says so. The bench runs on the trial's netlist from a scratch copy outside the repository, and the scan, clock-tree and flat-timing checks run on each patched database.
+     - the trials' run records
+   * - S1
+     - Spare gates and ties had no supply connection. ``global_connect`` passes over instances marked ``dont_touch`` (ODB-0383, 204 times in the tile's first placement with spares), so their ``VDD`` and ``VSS`` were on no net, and sign-off's grid check would fail.
+     - serious
+     - ``spares.tcl`` runs ``global_connect`` before it marks the spare gates and ties.
+     - sign-off ``grid`` and ``ir`` on both levels and both trials; no ODB-0383 in the placement logs
+   * - S2
+     - Clusters broke apart in legalization, and the spare check could not see it. The loader's cluster was seeded in the 42.24 um model column, started off its row, and detailed placement moved one tie cell 420 um and the cluster's XOR 185 um. The check still passed, since it measured from each cluster's mean centre.
+     - serious
+     - A cluster is packed into rows of at most 26 um, placed in the nearest rows free of fixed cells and fixed there. The check requires every cell of a complete cluster within 30 um of its centre, and a case with a tie cell moved 200 um must fail. The top's runs then showed that clusters in the model column spoil its global routes and leaf clocks, so no cluster stands in a row narrower than 60 um, and the top's reach is 450 um.
+     - ``make check-spares`` and ``make check-spares-cases``
+   * - S3
+     - Revision pairs did not stay side by side: an open cell has no net, and detailed placement moved bit 0's open cell 230 um from its twin, so a change of the bit would be a long route.
+     - minor
+     - Each pair is fixed side by side where its connected cell was placed. The revision check requires the pair to abut, and a case with a pair 20 um apart must fail.
+     - ``make check-revision`` and its cases
+   * - S4
+     - The specification said that only nets whose pins changed are routed again, while the tile's trial also routed 25 held nets near the moved pins again. A ``disconnect`` of an input would leave it floating, which sign-off's structure check fails.
+     - minor
+     - The specification states that nets with Metal1 or Metal2 wiring within 2 um of a cell whose pins move are routed again. The stage refuses ``disconnect`` on an input pin.
+     - the trials' route reports; the patch reader
+   * - S5
+     - An antenna violation on a new long route only stopped the stage, although ``repair_antennas -jumper_only`` mends it with metal alone.
+     - minor
+     - The stage repairs antennas with jumpers only, and stops on any that remain.
+     - not exercised: neither trial's routes broke the antenna rule
+   * - S6
+     - The reach is derived against the cycle, not against slack or hold. About 30 endpoints in the tile have less slack than the 0.64 ns that a fix at the reach adds, and the mix had no buffer or delay cell for a hold miss on a new path.
+     - minor
+     - The specification states that the reach bounds the wire, not the timing of a fix. Each cluster gains an ``sg13g2_buf_2`` and an ``sg13g2_dlygate4sd3_1``.
+     - the trials' timing in sign-off
+   * - S7
+     - The bridge's spare flops were on ``clk``, while the bridge runs on ``fclk``, so the only ``fclk`` unit had no usable spare flop, and moving a flop's clock in metal would put an ``fclk`` flop in the ``clk`` chain.
+     - minor
+     - The bridge's cluster takes ``fclk`` for its flops, which join the ``fclk`` chain.
+     - the scan shift simulation and the crossings check on the top

@@ -126,6 +126,11 @@ Test
 
 No chain ends on a synchronizer's first stage. The chains are checked by the project's scan shift simulation on the final netlists.
 
+Spare cells and revision
+------------------------
+
+Both levels carry clusters of spare cells for a later fix in the metal layers alone: two scan flops and fourteen gates each, with inputs tied low by tie cells of the cluster and outputs open (see the specification, *Spare cells and metal-only changes*). The tile has 16 clusters, every tile register within 300 um of one, and the top is planned with 16, every top register within 450 um of one. Release 1.3's top does not route yet, so its clusters exist only in its placement. The low byte of ``ID`` is the block's revision, 0x01 in release 1.3. It is set by tie cells, so a metal-only fix at either level bumps it with wiring alone. A fix is a patch of connections under ``eco/``, which ``flow/scripts/metal_eco.tcl`` applies to a copy of the final database, routing only the changed nets and the wires next to the moved pins. The chip's own masks below Metal1 and the block's supply grid do not change.
+
 What the block leaves unchecked
 -------------------------------
 

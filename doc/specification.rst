@@ -181,6 +181,8 @@ The tree is balanced twice with ``sg13g2_buf_2`` pads, after the tree is built a
 
 The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, which leaves 0.15 ns of the 0.7 ns budget for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner. Against the tiles, whose trees are fixed in their views, the top's units moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance, so the margin covers the growth seen with 0.02 ns to spare. It is not a bound. The units' shifts spread over 0.36 ns, and a tree whose earliest unit moved least and whose latest unit moved most would grow by that much, so the 0.55 ns gate stops only a tree that is already far off. On release 1.1's floorplan the released tree ended at 0.493 ns on the global routes and at 0.531 ns routed and extracted (0.243 ns at the fast corner), 0.169 ns under the limit (run top-r21). On the third floorplan (see *Floorplan*) the same balance ended at 0.491 ns on the global routes and at 1.016 ns routed (run top-r18). The routed skew is judged by the project's clock-tree check at each corner with sign-off's capacitance, which ``make signoff`` runs and which fails over 0.7 ns. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit.
 
+The balance does not weigh setup. It pads a unit only to bring its earliest flop into the window, whatever paths the unit launches or captures, and leaves setup to the repairs on the global routes (margin 0.5 ns) and in the ECO stage (0.1 ns). In release 1.2 the pad of ``u_bridge.u_gate_command``, which launches the register file's read path, came after its capturing gate's and took the top's sign-off setup from +0.722 to +0.437 ns. Weighing setup would need the critical paths between every pair of units, and a pad that helps one path costs skew or hold on others, so the repairs serve instead. Release 1.3's top is to keep at least release 1.2's +0.437 ns. No routed top of release 1.3 exists yet to show it (see *Spare cells and metal-only changes*).
+
 Every tile hop crosses a channel between separately built trees. Its hold margin at the fast corner comes from the hop's own wire across the tile and from the hold requirements on the tile's chain ports, derived in *Timing constraints*. The insertion cap forbids a later clock as a cure.
 
 Floorplan
@@ -323,14 +325,115 @@ Detailed routing of the top starts only from global routes without overflow. Wit
 
 The repairs on the global routes (slew and capacitance, the taps' second padding, setup with a margin of 0.5 ns and hold with a margin of 0.1 ns) time the slow corner with 12% more wire capacitance than nominal and the fast corner with 12% less, which are sign-off's extraction corners, and give vias the kit's resistance. The setup margin covers the register file's read paths, which run the height of the west end. The repairs' incremental routes can leave a few edges over, so the stage ends with a second complete route of the repaired design, which must again end without overflow.
 
-Repairs on the routed top
-~~~~~~~~~~~~~~~~~~~~~~~~~
+Repairs on the routed levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's routed database is repaired by an ECO stage before fill and GDS. The stage extracts the routed wires and reads them at each corner with sign-off's capacitance, 1.12 times nominal at the slow corner and 0.88 times at the fast corner. It repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair) and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns, 20% under the SRAMs' limit of 0.595 ns. It then repairs setup with a margin of 0.1 ns and hold with none, so that only misses that routing left are mended. At nominal capacitance the flow had read +0.071 ns on the register file's read path where sign-off read -0.510 ns (run top-r18), and run top-r14 left a hold miss of -0.168 ns at the fast corner that the stage did not repair. Only new and resized cells move.
+The routed database of each level is repaired by an ECO stage before fill and GDS. The tile took the stage in release 1.3, after repairs to margins after its tree left it from -0.071 to +0.093 ns at sign-off's capacitance from run to run (runs tile-r7 to tile-r10). The SRAM slew limit below concerns the top only. The stage extracts the routed wires and reads them at each corner with sign-off's capacitance, 1.12 times nominal at the slow corner and 0.88 times at the fast corner. It repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair) and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns, 20% under the SRAMs' limit of 0.595 ns. It then repairs setup with a margin of 0.1 ns and hold with none, so that only misses that routing left are mended. At nominal capacitance the flow had read +0.071 ns on the register file's read path where sign-off read -0.510 ns (run top-r18), and run top-r14 left a hold miss of -0.168 ns at the fast corner that the stage did not repair. Only new and resized cells move.
 
 Their nets are routed in a scratch design read from DEF, in which every other net is held as special wiring that the router cannot move, so that the clock trunk and every other kept wire stay as they are. A net with Metal1 or Metal2 wiring within 2 um of a new or resized cell is routed again as well, because its wires can cover the new pins. Antenna diodes are added in the same design, and the routed nets' wires and the diodes are then copied into the database. The stage runs twice, because the buffers that the first round adds show their own slew only once they are routed.
+
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels carry spare cells in clusters, and the top builds its revision from tie cells, so that a late fix at either level can be made in the metal layers alone, without new base layers.
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The cells of a cluster follow the cells that the two levels' own logic uses most. By count in release 1.2's synthesized netlists these are two-input NAND (4,163 in the tile and 1,398 in the top), the flop (3,145 and 4,914), XNOR and XOR (2,877 and 682), inverters, two-input NOR, AOI21 and OAI21. A cluster is sized for the largest change that one cluster must carry, two flops and a dozen gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Inputs
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``D`` tied low, ``RESET_B`` tied high, ``CLK`` on the ungated ``clk``, ``SCE`` on ``scan_en``, ``SCD`` on its chain
+   * - ``sg13g2_inv_2``
+     - 2
+     - tied low
+   * - ``sg13g2_nand2_2``
+     - 3
+     - tied low
+   * - ``sg13g2_nor2_2``
+     - 2
+     - tied low
+   * - ``sg13g2_a21oi_2``
+     - 1
+     - tied low
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - tied low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_xnor2_1``
+     - 1
+     - tied low
+   * - ``sg13g2_mux2_2``
+     - 1
+     - tied low
+   * - ``sg13g2_buf_2``
+     - 1
+     - tied low
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - tied low
+   * - ``sg13g2_tielo``
+     - 4
+     - one for every eight tied-low inputs
+   * - ``sg13g2_tiehi``
+     - 1
+     - drives the flops' ``RESET_B``
+
+A cluster has 21 cells and 330.2 um². Inverters, NAND, NOR, AOI21, the multiplexer and the buffer have twice the minimum drive, so they can drive a route across the reach below. The XOR, XNOR and OAI21 come in one drive only, and the buffer can follow them on a long route. The delay cell serves a hold repair on a new short path.
+
+Every register lies within the reach of the centre of a complete cluster, measured as a route runs (the sum of the distances in x and y): 300 um in the tile and 450 um in the top. A fix at that distance runs out to the cluster and back, 600 um of new wire, which at the slow corner with sign-off's capacitance is 116 fF and 1.24 kΩ. From a flop's output through a spare ``sg13g2_nand2_2`` to another flop, 300 um of wire each way add 0.64 ns at the slow corner (1.05 ns against 0.41 ns without the wires), with slews up to 0.46 ns against Liberty's 2.5 ns and 58 fF on each net against its 0.3 pF. That is under a tenth of the 8.51 ns cycle. At the top's 450 um the same route adds 0.97 ns, under an eighth of it. The top's reach is longer because no cluster stands in the west end's columns beside the upright model memories (see below), and the model column holds 222 registers down to its foot, about 365 um from the nearest place that may take a cluster. The reach bounds the wire, not the timing of a fix. A fix on a path with less slack than its detour (in the tile, about 30 endpoints have less than 0.64 ns) needs the nearest cluster well inside the reach, or a change that shortens the path elsewhere.
+
+Clusters are placed after global placement and before the scan chains are stitched (``flow/scripts/spares.tcl``). One cluster goes to the centroid of the registers of each unit of the data flow. In the tile these are the six lanes, the result serializer with its output registers, and the chain register. In the top they are each station, in its band, and in the west end the input stage, the bridge, the register file and the loader, and at the east end the visibility output stage. Further clusters are then added while any register lies more than 50 um short of the reach from every cluster, each at the middle of the uncovered registers near the farthest one. The 50 um covers the moves of detailed placement and the spread of a cluster's cells about its point, which left the top's farthest register 24 um beyond the seeding distance in a first trial. No cluster stands in a row narrower than 60 um, which keeps clusters out of the west end's model and input columns. In the top no cluster stands in the west end below the memories' top and 40 um above it, nor within 20 um east of tile 0's west edge, so that the columns' ends stay free as well: clusters there took the clock trunk's and the reset trunk's global routes round the west end (run top-r29). A point that falls where no cluster may stand moves to the nearest place that may take one. With clusters in the model column, global routing of the top left nets over capacity there and the clock's leaf wires down the column came 1 to 2 ns late, in every variant of its clocking that was tried (runs top-r22 to top-r28). The cells of a cluster are packed into rows of at most 26 um, so that a cluster fits the west end's 42 um model column, and stand in the rows nearest its point that are free of cells already fixed. They are then fixed there (``FIRM``), so that legalization neither splits a cluster nor moves it. In a first trial, whose clusters stood in two rows and stayed movable, the loader's cluster in the model column was scattered by legalization over 400 um. The project's spare check measures the reach on each level's final database and fails where a cluster lacks a cell of the mix or a register lies farther than 300 um from every complete cluster.
+
+Spare flops are the flow's own scan flop. Their clock comes from the ungated ``clk`` net, and ``scan_en`` drives their scan enable, so the constraint check finds a clock on every register pin, and they are stitched into the chains by place like every other flop. They are left free for the tree builder, which refuses a flop that may not be touched, and for repair. Only ``D`` (low) and ``RESET_B`` (high) are tied. The bridge's cluster is the exception to the clock: its flops take ``fclk``, because the bridge's registers run on ``fclk``, and they join the ``fclk`` chain, so that no chain mixes clocks.
+
+Every spare gate input is tied low by a tie cell of its own cluster, one ``sg13g2_tielo`` for every eight inputs, Liberty's fanout limit. The tie nets are routed with the signal nets, on the lowest routing layers inside the cluster. A metal-only change frees an input by taking it off its tie net, which is then routed again, and connects it where the fix needs it. Gate outputs are left open. Spare gates and ties are marked ``dont_touch`` when they are created, so that repair, resizing, the flow's tie repair (one tie cell per load), dead-logic removal and buffer removal pass them by. ``global_connect`` passes over such cells too, so their supply pins are connected before the mark is set. The structure check of sign-off reports a constant only at an output port, so the spares need no ``[[allow]]`` entry.
+
+The spares are not counted in either level's sizing. The tile keeps its 184 rows, because its sizing counts the synthesized cells only, and about 1,460 um² more would add a row (790.08 × 706.86 um, 558,476 um², over the 555,500 um² goal). The spares' area and the starting utilization with and without them are given in *Size*.
+
+Revision
+~~~~~~~~
+
+The low byte of ``ID`` is the revision of the block, 0x01 in this release. It is bumped for a metal-only fix at either level, since only the top has ``ID``. ``rtl/xe_revision.v`` builds it from eight pairs of an ``sg13g2_tiehi`` and an ``sg13g2_tielo``. In each pair the cell that gives the bit's value drives the bit, and the other is left open. All sixteen cells carry ``keep`` in synthesis and ``dont_touch`` in the flow. Each bit drives one input of the read multiplexer in front of ``hrdata``. After global placement the flow fixes each pair side by side where its connected cell was placed, near that multiplexer in the bridge region. An open cell has no net to hold it, and a first trial's detailed placement moved open cells up to 230 um from their twins. A change of a bit moves the multiplexer's input from one cell of the pair to the other, which touches only wires and vias on Metal1 to Metal3 between the pair and the multiplexer. The project's revision check counts the sixteen cells, eight of each kind, and requires in each pair exactly one cell that drives exactly one load, the pair's two cells abutting, and the value that the connections give equal to the RTL's, on the top's final database.
+
+Layers
+~~~~~~
+
+The base layers of SG13G2 are every layer up to and including the contacts: the wells, active area, gate poly, the implants, the salicide block and the contacts (``Cont``). A metal-only change keeps them and every cell, fill included, in its place. It changes only signal wiring and vias, on the level's routing layers: Metal1 to Metal4 with Via1 to Via3 in the tile, and Metal2 to Metal5 with Via1 to Via4 in the top. The supply grid (the tile's Metal5 straps and the top's TopMetal1 straps) is left as it is, and TopMetal2 belongs to the chip.
+
+Metal-only change stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix is committed as a patch under ``eco/``, one change per line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - Line
+     - Meaning
+   * - ``net NAME``
+     - a new net
+   * - ``connect INSTANCE PIN NET``
+     - takes the pin off its net and connects it to ``NET``
+   * - ``disconnect INSTANCE PIN``
+     - takes an output pin off its net and leaves it open
+
+Instance and net names are those of the final database, and a net can also be named by a pin on it (``INSTANCE/PIN``), since the flow numbers the nets that it adds. ``#`` starts a comment. An input is never left open: a freed input goes back to a tie net of its cluster. The stage (``flow/scripts/metal_eco.tcl``) copies the level's final database into a build folder of its own and applies the patch there. It stops if a line names a missing instance, pin or net. Every net whose pins changed then loses its wires and is routed again: an incremental global route, then detailed routing in a scratch design read from DEF in which every other net is held as special wiring (as in the ECO stage of the routed top). A held net with Metal1 or Metal2 wiring within 2 um of a cell whose pins the patch moves is routed again as well, because a wire of another net may run over an open spare pin. The tile's first trial stopped on such a short. The routed wires are copied into the database, which must then hold every other net's wires exactly as before, the same cells in the same places and orientations, fill included, no routing violation and no antenna violation. A diode would be a new base-layer cell, so antenna violations are repaired with jumpers to a higher metal only (``repair_antennas -jumper_only``), and any that remain stop the stage. The stage then writes the database, DEF, netlist and GDS. The level's own build is left as it was, so that ``make`` still rebuilds the released design.
 
 Size
 ----
 
-At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 10,909 (11,393 in all), against 11,000. The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, for which the reference model, the coefficient tables and every test case are written. The runs that gave these figures are recorded in runs/.
+At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 11,055 (11,555 in all), against 11,000. The top had 10,909 (11,393) in release 1.2. The revision's bits are no longer constants, and with them ABC's mapping of the whole top moved by 146 cells and 852 um². The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, for which the reference model, the coefficient tables and every test case are written. The runs that gave these figures are recorded in runs/.
+
+The spare cells come on top of these counts, while the top's 16 revision cells are among its synthesized cells. The tile carries 16 spare clusters, 336 cells and 5,283.5 um², and the top 16 clusters, also 336 cells and 5,283.5 um². The spares are not in either level's sizing. The tile starts at 57.7% of its rows without them and at 58.7% with them, and the top at 41.4% without and 42.1% with them.

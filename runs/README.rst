@@ -268,6 +268,87 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - not reported (incremental)
      - 17 (router)
      - 490,848
+   * - tile-r6
+     - xe_tile
+     - GDS; first spare clusters, trial of the metal-only stage
+     - +0.076
+     - 0
+     - +0.039
+     - 0
+     - not run
+     - 406,511
+   * - tile-r7
+     - xe_tile
+     - GDS; clusters fixed and connected to the supply
+     - +0.093
+     - 0
+     - −0.006
+     - 0
+     - not run
+     - 408,218
+   * - tile-r8
+     - xe_tile
+     - GDS; hold repaired to 0.1 ns after the tree
+     - −0.023
+     - −0.027
+     - +0.073
+     - 0
+     - not run
+     - 412,410
+   * - tile-r9
+     - xe_tile
+     - GDS; setup repaired to 0.45 ns after the tree
+     - −0.071
+     - −0.071
+     - +0.062
+     - 0
+     - not run
+     - 412,411
+   * - tile-r10
+     - xe_tile
+     - GDS, ECO stage on the routed tile, sign-off run (every check passed but the record, which was then renewed)
+     - +0.100 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 412,547
+   * - trial-tile
+     - xe_tile
+     - metal-only trial on tile-r10, sign-off without bench (24 checks pass)
+     - +0.101 (sign-off)
+     - 0 (sign-off)
+     - +0.077 (sign-off)
+     - 0
+     - 0
+     - 412,547
+   * - top-r22 to top-r28
+     - xe_top
+     - global-routing stage, stopped: west end's clock late or routes over capacity
+     - not reached
+     - not reached
+     - not reached
+     - 0 to 62
+     - not run
+     - about 481,000 after the tree
+   * - top-r29
+     - xe_top
+     - global-routing stage, failed: 25 edges over after repair
+     - −5.841 on the first route
+     - −35.391
+     - −0.528
+     - 25
+     - not run
+     - 481,188 after the tree
+   * - top-r30
+     - xe_top
+     - global-routing stage, failed: 71 edges over after repair
+     - −1.620 on the first route
+     - −8.362
+     - +0.029
+     - 71
+     - not run
+     - 480,849 after the tree
 
 Records
 -------
@@ -291,6 +372,9 @@ Records
 - ``top_r11.rst``: runs top-r11 to top-r13, the third floorplan at 31 rows, stopped at global routing.
 - ``top_r14.rst``: runs top-r14 to top-r21, the third floorplan at 33 rows, the clock balance by gate and the ECO stage at sign-off's capacitance.
 - ``release_1_2.rst``: the sign-off runs, project checks and hand-off of release 1.2.
+- ``tile_r6.rst``: runs tile-r6 to tile-r10, the tile with spare clusters, its margins at sign-off's capacitance and its ECO stage on the routed tile.
+- ``top_r22.rst``: runs top-r22 to top-r30, the top with spare clusters, the west end's clock and global routes, none routed.
+- ``metal_trials.rst``: the trial of the metal-only change stage on the tile.
 - ``xe_top_routed.png``: the routed top (run top-r21).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

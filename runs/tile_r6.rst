@@ -1,0 +1,82 @@
+Tile runs r6 to r10: spare cells, and an ECO stage on the routed tile
+=====================================================================
+
+Release 1.3 places spare clusters in the tile after global placement, so the tile was placed and routed again from the gplace stage (8 threads, seed 1). The tile keeps its 184 rows and its outline. Run r10 is the released tile. Every figure below is the flow's own, now read at sign-off's capacitance at each corner, unless a line names sign-off.
+
+Run r6: first clusters
+----------------------
+
+The first clusters stood in two rows at their points and stayed movable, and the spare tie nets had the names of their tie cells. The tile routed (final setup +0.076 ns, hold +0.039 ns at the fast corner), and its trial of the metal-only stage found two faults. Detailed routing of the patched nets stopped on a short, because a kept wire of another net ran on Metal2 over an open spare output::
+
+    violation type: Short
+        srcs: net:net4176 net:trial_dump_n
+        bbox = (319.5800, 17.0550) - (319.7800, 17.2550) on Layer Metal2
+
+The stage now routes again every kept net with Metal1 or Metal2 wiring within 2 um of a cell whose pins it moves, and the trial then routed with no violation (25 such nets). Sign-off's crossing check could not read the netlist, since a wire and a cell had one name::
+
+    ERROR: Cannot add cell `\spare_chain_tie_hi0' because a signal with the same name was already created
+
+The tie nets were renamed (``spare_UNIT_lo0``). The review of the built design that followed (rows S1 to S7 of the design review) found that ``global_connect`` had left the spare gates and ties without supply, that legalization scattered a cluster in the top, and that the bridge's spare flops were on the wrong clock. Clusters are now packed into rows of 26 um, fixed in place and connected to the supply before they are marked ``dont_touch``.
+
+Runs r7 to r9: hold and setup at sign-off's capacitance
+-------------------------------------------------------
+
+The flow's final reports now read each corner at sign-off's capacitance. Run r7, with the fixed clusters, ended with a hold miss at a chain port of the fast corner, after repair to 0.05 ns after the tree::
+
+    Endpoint: scan_out[2] (output port clocked by clk)
+           -0.006   slack (VIOLATED)
+
+Run r8 repaired hold to 0.1 ns and then missed setup on a path from ``tile_index[1]`` into a lane's clock gate (-0.023 ns). Run r9 repaired setup to 0.45 ns after the tree, reached +0.194 ns on the global routes, and still ended at -0.071 ns on a chain hop, because a chain register's output and its ``sg13g2_buf_1`` each drove about 0.16 pF of routed wire at slews near 1 ns::
+
+    out_data[38]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)   cap 0.159  slew 1.005
+    fanout4914/X (sg13g2_buf_1)                   cap 0.189  slew 1.191
+    out_data[38] (out)                            -0.071   slack (VIOLATED)
+
+A margin after the tree cannot cover what routing adds to such nets, and it moved from run to run by more than 0.1 ns.
+
+Run r10: the ECO stage on the routed tile
+-----------------------------------------
+
+The tile now takes the top's ECO stage (``make tile-eco``): two rounds of slew, capacitance and fanout repair, setup repair with a margin of 0.1 ns and hold repair with none, on the routed tile read at sign-off's capacitance, routing only the nets that change while every other wire is held. The first round split the fanout of 16 chain-register nets with ``sg13g2_buf_1`` (Liberty's limit of 8), whose routes took the chain ports to -0.602 ns, and the second round mended them::
+
+    eco_start  wns  -0.071 (round 1)
+    eco        cells  24431  wns   0.157
+    eco_start  wns  -0.602 (round 2)
+    eco        cells  24433  wns   0.113
+    final      cells  24433  area 412547.4  wns 0.093  hold slow 0.219 fast 0.063
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Final setup (ns)
+     - Final hold, fast (ns)
+     - Cell area (um², spares included)
+   * - r6
+     - first clusters, two movable rows
+     - +0.076
+     - +0.039
+     - 406,511
+   * - r7
+     - clusters fixed, supply connected
+     - +0.093
+     - -0.006
+     - 408,218
+   * - r8
+     - hold repaired to 0.1 ns after the tree
+     - -0.023
+     - +0.073
+     - 412,410
+   * - r9
+     - setup repaired to 0.45 ns after the tree
+     - -0.071
+     - +0.062
+     - 412,411
+   * - r10
+     - ECO stage on the routed tile
+     - +0.093
+     - +0.063
+     - 412,547
+
+Run r10 placed 16 clusters, 8 of them for the reach (336 cells, 5,283.5 um²), and its farthest register lies 210.7 um from a complete cluster at placement. The release's sign-off figures of this layout are in the release record.

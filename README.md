@@ -4,7 +4,9 @@ Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG
 
 ![xe_top after routing (run top-r21)](runs/xe_top_routed.png)
 
-Release 1.2 of the block comes from tile run tile-r5 and top run top-r21, which `make signoff` rebuilt from a clean checkout of commit be6074e (runs/release_1_2.rst). Both levels are signed off. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. The tile's timing views and every hand-off SPEF carry sign-off's wire capacitance at their corner, the top's clock tree is balanced clock gate by clock gate, and the top's ECO stage repairs the routed database at sign-off's capacitance. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization, whose third attempt routed but missed the clock skew and was not released.
+Release 1.2 of the block comes from tile run tile-r5 and top run top-r21, which `make signoff` rebuilt from a clean checkout of commit be6074e (runs/release_1_2.rst). Both levels are signed off there. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization.
+
+The main line holds release 1.3's work, which is not signed off: spare cells in both levels, the revision in tie cells, a metal-only change stage, and an ECO stage on the routed tile. The tile of release 1.3 (run tile-r10) passes every sign-off check, and a trial of the metal-only stage on it passes sign-off with its frozen base layers and its equivalence to the scratch RTL (runs/metal_trials.rst). The top does not route yet: with its spare clusters placed, global routing of the west end runs over capacity (runs top-r22 to top-r30, runs/top_r22.rst), so `make signoff` on the main line stops at the top's global-routing stage, and the top's trial and release 1.3 are not done. The table below is release 1.2's, except the rows that name a run of release 1.3.
 
 ## Targets
 
@@ -18,11 +20,11 @@ Release 1.2 of the block comes from tile run tile-r5 and top run top-r21, which 
 | Skew, every flop of both levels | at most 0.7 ns | 0.531 ns slow, 0.243 ns fast, extracted likewise; 0.493 ns on the global routes against the flow's gate of 0.55 ns | top-r21, `make check-clock-tree` |
 | Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.275 ns at the `clk` port registers against 0.5 | top-r21 |
 | Outline | about 3.5:1 | 4.80:1 (5,081.28 × 1,058.40 um, 5,378,027 um², within the 5.485 mm² goal), open | top-r21 |
-| Starting utilization | 58% tile, 52% top | 57.7% tile; whole top 41.3%, open after three attempts (the third, 41.7% on 5,380,081 um², missed the clock skew) | tile-r5, top-r21, top-r19 |
+| Starting utilization | 58% tile, 52% top | 57.7% tile (58.7% with its spare cells); whole top 41.3%, open after three attempts (the third, 41.7% on 5,380,081 um², missed the clock skew); release 1.3's top 41.4% (42.1% with its spare cells) | tile-r5, tile-r10, top-r21, top-r19, top-r30 |
 | Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r21, `make check-channels` |
 | Static IR drop per rail | 1.5% per level | tile 0.056%, top 0.115% fed at the assumed TopMetal2 crossings | tile-r5, top-r21 |
 | Slew, capacitance, fanout | Liberty's limits | met on both levels; top's worst slew 0.443 ns against 0.595 ns at a model memory pin | tile-r5, top-r21 |
-| Cells | tile 18,000, top 11,000 | tile 20,061, top 10,909 (without buffers and ties) | `make synth` |
+| Cells | tile 18,000, top 11,000 | tile 20,061, top 11,055 (without buffers and ties; 10,909 in release 1.2); spare cells apart: tile 336 (5,283.5 um², 16 clusters), top 336 (5,283.5 um², 16 clusters, not routed) | `make synth`, tile-r10, top-r30 |
 | Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r5, top-r21, runs/mutants.rst |
 | DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r5, top-r21 |
 | TopMetal2 spacing | 5 um where a line is wider than 5 um over 50 um | no TopMetal2 shape at either level | `make check-topmetal2` |
@@ -40,10 +42,13 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make early` | constraints of both levels before routing |
 | `make check-floorplan` | the placed databases against the floorplan and scan targets |
 | `make route`, `make gds`, `make views` | the back end of the tile, and its views for the top |
-| `make top-eco` | the top's ECO stage: repairs on the routed database against extracted parasitics, in two rounds, routing only the nets that they change |
+| `make tile-eco`, `make top-eco` | the ECO stage of each level: repairs on the routed database against extracted parasitics, in two rounds, routing only the nets that they change |
 | `make top-gds` | the top to GDS, its ECO stage included |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks (86 to 102 minutes from a clean checkout on 8 threads; outside CI) |
-| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables and the IR feed points |
+| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables, the IR feed points, the spare reach and the revision cells |
+| `make check-spares`, `make check-revision`, `make check-spares-cases` | the spare reach of both levels and the top's revision cells on the final databases, and both checks on spoiled copies, each of which must fail |
+| `make trial-tile`, `make trial-top` | the metal-only change stage on a copy of a level's final database, with the trial patch and scratch RTL under `eco/`, in `build/trial_tile/` or `build/trial_top/` (the top's patch of connections is not written yet) |
+| `make trial-tile-checks`, `make trial-top-checks` | a trial's sign-off run (without bench and gate simulation) and the scan, clock-tree and flat-timing checks on the patched database |
 | `make check-topmetal2-cases` | the TopMetal2 check on its bad inputs, each of which must give its expected verdict |
 | `make handoff` | GDS, LEF, Liberty and SPEF of each corner, netlists, resolved constraints and pin order of both levels, into `build/LEVEL/handoff/` |
 | `make pin-order`, `make check-pin-order` | the pin order tables in `doc/pins/` from the final databases, and their check |
@@ -63,4 +68,4 @@ The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `doc/checks.rst`: the project's own checks across the levels
-- `runs/`: the table of runs and a record of each run that decided something, and the records of releases 1.0, 1.1 and 1.2
+- `runs/`: the table of runs and a record of each run that decided something, the trial of the metal-only change stage, and the records of releases 1.0, 1.1 and 1.2
