@@ -349,6 +349,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 71
      - not run
      - 480,849 after the tree
+   * - top-r31
+     - xe_top
+     - global-routing stage, stopped in hold repair (518 endpoints); repeaters on the reset trunk, not kept
+     - −0.333 after repair
+     - −7.2
+     - −1.184
+     - 0 on the first route
+     - not run
+     - 480,987 after the tree
 
 Records
 -------
@@ -373,7 +382,7 @@ Records
 - ``top_r14.rst``: runs top-r14 to top-r21, the third floorplan at 33 rows, the clock balance by gate and the ECO stage at sign-off's capacitance.
 - ``release_1_2.rst``: the sign-off runs, project checks and hand-off of release 1.2.
 - ``tile_r6.rst``: runs tile-r6 to tile-r10, the tile with spare clusters, its margins at sign-off's capacitance and its ECO stage on the routed tile.
-- ``top_r22.rst``: runs top-r22 to top-r30, the top with spare clusters, the west end's clock and global routes, none routed.
+- ``top_r22.rst``: runs top-r22 to top-r31, the top with spare clusters, the west end's clock and global routes, none routed.
 - ``metal_trials.rst``: the trial of the metal-only change stage on the tile.
 - ``xe_top_routed.png``: the routed top (run top-r21).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.

@@ -1,4 +1,4 @@
-Top runs r22 to r30: spare clusters and the west end's routes
+Top runs r22 to r31: spare clusters and the west end's routes
 =============================================================
 
 Release 1.3 places spare clusters and the revision cells in the top after global placement, so the top was placed again on the tile of run tile-r10 (8 threads, seed 1). The floorplan is release 1.1's, unchanged: the die is 5,081.28 × 1,058.40 um and the top starts at 41.4% of its rows. Every run stopped in the global-routing stage, on its clock or its overflow gate, and none was routed.
@@ -56,6 +56,8 @@ Setup read -1.620 ns before repair, on recovery paths behind that span (+0.495 n
     Metal4   216895    37773    17.42%    1 /  2 / 50
     Total    735871   269602    36.64%    2 /  4 / 71
 
+Run r31 put a repeater every 300 um on that first span of the reset trunk, which is not kept in the flow. Setup before repair improved to -0.940 ns, but repair on the global routes ended at -0.333 ns at ``u_tile5/rst_n``, and hold repair then found 518 endpoints, the worst -1.184 ns at model memory B's address pin ``A_ADDR[5]``, where run top-r21 had found 2. The run was stopped while that repair went on.
+
 The west end's vertical and horizontal passages were at their limit in release 1.1's floorplan, and the reset trunk's route through them is still long with the clusters kept away. What else of release 1.3 loads those passages (the revision pairs, the resynthesized top, the scan order with the spare flops) was not separated, and no routed top of release 1.3 exists. The next step is the west end's floorplan: room for its routes and for the spare clusters, counted in its sizing as the review's row S2 asked. That is a change of the floorplan and needs its review before its first run.
 
 .. list-table::
@@ -91,3 +93,6 @@ The west end's vertical and horizontal passages were at their limit in release 1
    * - r30
      - also none at the columns' ends
      - first route clean, clock as in release 1.2, setup -1.620 ns; second route 71 edges over
+   * - r31
+     - r30 with repeaters on the reset trunk's first span (not kept)
+     - setup -0.940 ns, -0.333 ns after repair; 518 hold endpoints, -1.184 ns at model memory B; stopped
