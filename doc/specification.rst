@@ -393,7 +393,7 @@ A cluster has 21 cells and 330.2 um². Inverters, NAND, NOR, AOI21, the multiple
 
 Every register lies within the reach of the centre of a complete cluster, measured as a route runs (the sum of the distances in x and y): 300 um in the tile and 450 um in the top. A fix at that distance runs out to the cluster and back, 600 um of new wire, which at the slow corner with sign-off's capacitance is 116 fF and 1.24 kΩ. From a flop's output through a spare ``sg13g2_nand2_2`` to another flop, 300 um of wire each way add 0.64 ns at the slow corner (1.05 ns against 0.41 ns without the wires), with slews up to 0.46 ns against Liberty's 2.5 ns and 58 fF on each net against its 0.3 pF. That is under a tenth of the 8.51 ns cycle. At the top's 450 um the same route adds 0.97 ns, under an eighth of it. The top's reach is longer because no cluster stands in the west end's columns beside the upright model memories (see below), and the model column holds 222 registers down to its foot, about 365 um from the nearest place that may take a cluster. The reach bounds the wire, not the timing of a fix. A fix on a path with less slack than its detour (in the tile, about 30 endpoints have less than 0.64 ns) needs the nearest cluster well inside the reach, or a change that shortens the path elsewhere.
 
-Clusters are placed after global placement and before the scan chains are stitched (``flow/scripts/spares.tcl``). One cluster goes to the centroid of the registers of each unit of the data flow. In the tile these are the six lanes, the result serializer with its output registers, and the chain register. In the top they are each station, in its band, and in the west end the input stage, the bridge, the register file and the loader, and at the east end the visibility output stage. Further clusters are then added while any register lies more than 50 um short of the reach from every cluster, each at the middle of the uncovered registers near the farthest one. The 50 um covers the moves of detailed placement and the spread of a cluster's cells about its point, which left the top's farthest register 24 um beyond the seeding distance in a first trial. No cluster stands in a row narrower than 60 um, which keeps clusters out of the west end's model and input columns. In the top no cluster stands in the west end below the memories' top and 40 um above it, nor within 20 um east of tile 0's west edge, so that the columns' ends stay free as well: clusters there took the clock trunk's and the reset trunk's global routes round the west end (run top-r29). A point that falls where no cluster may stand moves to the nearest place that may take one. With clusters in the model column, global routing of the top left nets over capacity there and the clock's leaf wires down the column came 1 to 2 ns late, in every variant of its clocking that was tried (runs top-r22 to top-r28). The cells of a cluster are packed into rows of at most 26 um, so that a cluster fits the west end's 42 um model column, and stand in the rows nearest its point that are free of cells already fixed. They are then fixed there (``FIRM``), so that legalization neither splits a cluster nor moves it. In a first trial, whose clusters stood in two rows and stayed movable, the loader's cluster in the model column was scattered by legalization over 400 um. The project's spare check measures the reach on each level's final database and fails where a cluster lacks a cell of the mix or a register lies farther than 300 um from every complete cluster.
+Clusters are placed after global placement and before the scan chains are stitched (``flow/scripts/spares.tcl``). One cluster goes to the centroid of the registers of each unit of the data flow. In the tile these are the six lanes, the result serializer with its output registers, and the chain register. In the top they are each station, in its band, and in the west end the input stage, the bridge, the register file and the loader, and at the east end the visibility output stage. Further clusters are then added while any register lies more than 50 um short of the reach from every cluster, each at the middle of the uncovered registers near the farthest one. The 50 um covers the moves of detailed placement and the spread of a cluster's cells about its point, which left the top's farthest register 24 um beyond the seeding distance in a first trial. No cluster stands in a row narrower than 60 um, which keeps clusters out of the west end's model and input columns. In the top no cluster stands in the west end below the memories' top and 40 um above it, nor within 20 um east of tile 0's west edge, so that the columns' ends stay free as well: clusters there took the clock trunk's and the reset trunk's global routes round the west end (run top-r29). A point that falls where no cluster may stand moves to the nearest place that may take one. With clusters in the model column, global routing of the top left nets over capacity there and the clock's leaf wires down the column came 1 to 2 ns late, in every variant of its clocking that was tried (runs top-r22 to top-r28). The cells of a cluster are packed into rows of at most 26 um and stand in the rows nearest its point that are free of cells already fixed. They are then fixed there (``FIRM``), so that legalization neither splits a cluster nor moves it. In a first trial, whose clusters stood in two rows and stayed movable, the loader's cluster in the model column was scattered by legalization over 400 um. The project's spare check measures the reach on each level's final database and fails where a cluster lacks a cell of the mix or a register lies farther than its level's reach from every complete cluster.
 
 Spare flops are the flow's own scan flop. Their clock comes from the ungated ``clk`` net, and ``scan_en`` drives their scan enable, so the constraint check finds a clock on every register pin, and they are stitched into the chains by place like every other flop. They are left free for the tree builder, which refuses a flop that may not be touched, and for repair. Only ``D`` (low) and ``RESET_B`` (high) are tied. The bridge's cluster is the exception to the clock: its flops take ``fclk``, because the bridge's registers run on ``fclk``, and they join the ``fclk`` chain, so that no chain mixes clocks.
 
@@ -429,7 +429,7 @@ A metal-only fix is committed as a patch under ``eco/``, one change per line:
    * - ``disconnect INSTANCE PIN``
      - takes an output pin off its net and leaves it open
 
-Instance and net names are those of the final database, and a net can also be named by a pin on it (``INSTANCE/PIN``), since the flow numbers the nets that it adds. ``#`` starts a comment. An input is never left open: a freed input goes back to a tie net of its cluster. The stage (``flow/scripts/metal_eco.tcl``) copies the level's final database into a build folder of its own and applies the patch there. It stops if a line names a missing instance, pin or net. Every net whose pins changed then loses its wires and is routed again: an incremental global route, then detailed routing in a scratch design read from DEF in which every other net is held as special wiring (as in the ECO stage of the routed top). A held net with Metal1 or Metal2 wiring within 2 um of a cell whose pins the patch moves is routed again as well, because a wire of another net may run over an open spare pin. The tile's first trial stopped on such a short. The routed wires are copied into the database, which must then hold every other net's wires exactly as before, the same cells in the same places and orientations, fill included, no routing violation and no antenna violation. A diode would be a new base-layer cell, so antenna violations are repaired with jumpers to a higher metal only (``repair_antennas -jumper_only``), and any that remain stop the stage. The stage then writes the database, DEF, netlist and GDS. The level's own build is left as it was, so that ``make`` still rebuilds the released design.
+Instance and net names are those of the final database, and a net can also be named by a pin on it (``INSTANCE/PIN``), since the flow numbers the nets that it adds. ``#`` starts a comment. An input is never left open: a freed input goes back to a tie net of its cluster. The stage (``flow/scripts/metal_eco.tcl``) copies the level's final database into a build folder of its own and applies the patch there. It stops if a line names a missing instance, pin or net. Every net whose pins changed then loses its wires and is routed again: an incremental global route, then detailed routing in a scratch design read from DEF in which every other net is held as special wiring (as in the ECO stage of the routed levels). A held net with Metal1 or Metal2 wiring within 2 um of a cell whose pins the patch moves is routed again as well, because a wire of another net may run over an open spare pin. The tile's first trial stopped on such a short. The routed wires are copied into the database, which must then hold the wires of every net that was not routed again exactly as before, the same cells in the same places and orientations, fill included, no routing violation and no antenna violation. A diode would be a new base-layer cell, so antenna violations are repaired with jumpers to a higher metal only (``repair_antennas -jumper_only``), and any that remain stop the stage. The stage then writes the database, DEF, netlist and GDS. The level's own build is left as it was, so that ``make`` still rebuilds the released design.
 
 Size
 ----
