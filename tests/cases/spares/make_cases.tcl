@@ -66,6 +66,7 @@ switch $::env(CASE) {
       if {[regexp {_tie_lo0$} $name]} {
         set inst [$block findInst $name]
         lassign [$inst getLocation] x y
+        $inst setPlacementStatus PLACED
         $inst setLocation [expr {$x + 200 * [$block getDbUnitsPerMicron]}] $y
       }
     }
@@ -79,6 +80,7 @@ switch $::env(CASE) {
       }
     }
     lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
     $inst setLocation [expr {$x + 20 * [$block getDbUnitsPerMicron]}] $y
   }
   revision_cell_removed {
