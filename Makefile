@@ -89,15 +89,12 @@ tile-route: tile-grt
 
 # Paths that the tree's repair leaves with slack lost up to 0.4 ns once routed
 # and read at sign-off's capacitance (runs tile-r8 and tile-r9), so the routed
-# tile is repaired like the top. Its chain hops run the width of the tile, and
-# the buffers that a round adds to them read up to 0.46 ns worse once routed, so
-# a third round repairs what the second one's routes show (run tile-r12).
-TILE_ECO_ROUNDS := 3
+# tile is repaired like the top.
 
 tile-eco: tile-route
 	$(STAGE) xe_tile eco 6_4_eco.odb $(TILE)/6_3_route.odb $(TILE_SDC) \
 	  $(call stage_scripts,xe_tile,eco.tcl eco_route.tcl eco_splice.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TILE_SDC) sh -c \
-	  'for round in $$(seq $(TILE_ECO_ROUNDS)); do export ECO_ROUND=$$round; $(OPENROAD) flow/scripts/eco.tcl && \
+	  'for round in $$(seq $(ECO_ROUNDS)); do export ECO_ROUND=$$round; $(OPENROAD) flow/scripts/eco.tcl && \
 	  $(OPENROAD) flow/scripts/eco_route.tcl && $(OPENROAD) flow/scripts/eco_splice.tcl || exit 1; done'
 
 tile-finish: tile-eco

@@ -83,11 +83,6 @@ global_route -start_incremental -allow_congestion
 # The taps were balanced on the global routes. Padding them again here routes
 # the trunk again, and on run top-r4 that left three trunk nets open.
 
-# The repairs buffer long routed nets, where an sg13g2_buf_1 that the fanout
-# repair added took a chain hop of the tile to -0.833 ns once routed (run
-# tile-r11), so it is not used here.
-set_dont_use sg13g2_buf_1
-
 # The scan enable is held at 0 in func, where repair_design passes over it; its
 # case is lifted so that shift's load on it is repaired too. Sign-off reads 12%
 # more wire capacitance at the slow corner than this extraction, so slew and

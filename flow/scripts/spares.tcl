@@ -70,8 +70,24 @@ proc keepout_x {box x half} {
 # A seed off the rows that may take a cluster moves to where its cluster will
 # stand: the nearest point of a row wide enough.
 proc snap_seed {x y} {
-  global block dbu cluster_width cluster_min_row
+  global block dbu cluster_width cluster_min_row spare_keepouts
   set width [expr {max($cluster_width, $cluster_min_row) * $dbu}]
+  set kept_out 0
+  foreach keepout $spare_keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set kept_out 1
+    }
+  }
+  if {!$kept_out} {
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box dx] >= $width && [$box xMin] <= $x * $dbu && $x * $dbu <= [$box xMax] &&
+          [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
+        return [list $x $y]
+      }
+    }
+  }
   set best ""
   foreach row [$block getRows] {
     set box [$row getBBox]
@@ -81,9 +97,6 @@ proc snap_seed {x y} {
     set row_x [keepout_x $box [expr {$x * $dbu}] [expr {$cluster_width * $dbu / 2}]]
     if {$row_x eq ""} {
       continue
-    }
-    if {$row_x == $x * $dbu && [$box yMin] <= $y * $dbu && $y * $dbu <= [$box yMax]} {
-      return [list $x $y]
     }
     set row_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
     set distance [expr {abs($row_x - $x * $dbu) + abs($row_y - $y * $dbu)}]
