@@ -90,7 +90,6 @@ tile-route: tile-grt
 # Paths that the tree's repair leaves with slack lost up to 0.4 ns once routed
 # and read at sign-off's capacitance (runs tile-r8 and tile-r9), so the routed
 # tile is repaired like the top.
-
 tile-eco: tile-route
 	$(STAGE) xe_tile eco 6_4_eco.odb $(TILE)/6_3_route.odb $(TILE_SDC) \
 	  $(call stage_scripts,xe_tile,eco.tcl eco_route.tcl eco_splice.tcl,cts.tcl route.tcl) -- env SDC_FILE=$(TILE_SDC) sh -c \

@@ -1,7 +1,7 @@
-Tile runs r6 to r10: spare cells, and an ECO stage on the routed tile
+Tile runs r6 to r14: spare cells, and an ECO stage on the routed tile
 =====================================================================
 
-Release 1.3 places spare clusters in the tile after global placement, so the tile was placed and routed again from the gplace stage (8 threads, seed 1). The tile keeps its 184 rows and its outline. Run r10 is the released tile. Every figure below is the flow's own, now read at sign-off's capacitance at each corner, unless a line names sign-off.
+Release 1.3 places spare clusters in the tile after global placement, so the tile was placed and routed again from the gplace stage (8 threads, seed 1). The tile keeps its 184 rows and its outline. Runs r10 and r14 are the tile of release 1.3's work. Every figure below is the flow's own, now read at sign-off's capacitance at each corner, unless a line names sign-off.
 
 Run r6: first clusters
 ----------------------
@@ -80,3 +80,33 @@ The tile now takes the top's ECO stage (``make tile-eco``): two rounds of slew, 
      - 412,547
 
 Run r10 placed 16 clusters, 8 of them for the reach (336 cells, 5,283.5 um²), and its farthest register lies 210.7 um from a complete cluster at placement. The release's sign-off figures of this layout are in the release record.
+
+Runs r11 to r14: the tile from a clean checkout
+-----------------------------------------------
+
+Run r11 rebuilt the tile from a clean checkout of the main line, after the spare placement had gained the top's keep-outs. Its seed for the chain register, near the core's west edge, was moved to a row's clamped point although it already lay in a row, so one cluster stood a few microns from run r10's and every later stage differed. The ECO stage then did not converge on the chain hops, which run the width of the tile. Its second round split a chain register's fanout with an ``sg13g2_buf_1`` (fanout 13, 1.38 ns of slew) and ended at -0.833 ns. Run r12 kept ``sg13g2_buf_1`` out of the ECO stage and ended at -0.156 ns, and run r13 added a third round and ended at -0.472 ns, on the same hop (``out_data[53]``), each round's routed buffers reading up to 0.46 ns worse than their estimate::
+
+    eco        cells  24318  wns   0.206
+    eco_route  cells  24319  wns  -0.236
+    final      cells  24319  wns  -0.472
+
+The ECO stage routes its nets with every other wire held, and in the tile at 76% these detour. Neither change was kept. A seed that already lies in a row that may take a cluster now stays where it is, as in run r10, and the ECO stage is run r10's. Run r14 rebuilt the tile so from the same clean checkout: its global placement, placement and tree databases are byte for byte those of run r10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Final setup (ns)
+   * - r11
+     - clean checkout; seed clamped at the row's edge
+     - -0.833
+   * - r12
+     - r11, ECO without ``sg13g2_buf_1``
+     - -0.156
+   * - r13
+     - r12, three ECO rounds
+     - -0.472
+   * - r14
+     - clean checkout of the restored flow
+     - RESULT14
