@@ -313,6 +313,42 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0
      - 0
      - 412,547
+   * - tile-r11
+     - xe_tile
+     - GDS from a clean checkout; a spare seed clamped at a row's edge; ECO not converged
+     - −0.833
+     - −1.532
+     - +0.048
+     - 0
+     - not run
+     - 410,661
+   * - tile-r12
+     - xe_tile
+     - r11 with no sg13g2_buf_1 in the ECO stage (not kept)
+     - −0.156
+     - −0.156
+     - +0.049
+     - 0
+     - not run
+     - 410,660
+   * - tile-r13
+     - xe_tile
+     - r12 with three ECO rounds (not kept)
+     - −0.472
+     - −0.472
+     - +0.049
+     - 0
+     - not run
+     - 410,686
+   * - tile-r14
+     - xe_tile
+     - GDS from a clean checkout, byte for byte run tile-r10's databases; SIGNOFF PASS (29 checks)
+     - +0.100 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 412,547
    * - trial-tile
      - xe_tile
      - metal-only trial on tile-r10, sign-off without bench (24 checks pass)
@@ -381,7 +417,7 @@ Records
 - ``top_r11.rst``: runs top-r11 to top-r13, the third floorplan at 31 rows, stopped at global routing.
 - ``top_r14.rst``: runs top-r14 to top-r21, the third floorplan at 33 rows, the clock balance by gate and the ECO stage at sign-off's capacitance.
 - ``release_1_2.rst``: the sign-off runs, project checks and hand-off of release 1.2.
-- ``tile_r6.rst``: runs tile-r6 to tile-r10, the tile with spare clusters, its margins at sign-off's capacitance and its ECO stage on the routed tile.
+- ``tile_r6.rst``: runs tile-r6 to tile-r14, the tile with spare clusters, its margins at sign-off's capacitance and its ECO stage on the routed tile.
 - ``top_r22.rst``: runs top-r22 to top-r31, the top with spare clusters, the west end's clock and global routes, none routed.
 - ``metal_trials.rst``: the trial of the metal-only change stage on the tile.
 - ``xe_top_routed.png``: the routed top (run top-r21).

@@ -90,7 +90,11 @@ Run r11 rebuilt the tile from a clean checkout of the main line, after the spare
     eco_route  cells  24319  wns  -0.236
     final      cells  24319  wns  -0.472
 
-The ECO stage routes its nets with every other wire held, and in the tile at 76% these detour. Neither change was kept. A seed that already lies in a row that may take a cluster now stays where it is, as in run r10, and the ECO stage is run r10's. Run r14 rebuilt the tile so from the same clean checkout: its global placement, placement and tree databases are byte for byte those of run r10.
+The ECO stage routes its nets with every other wire held, and in the tile at 76% these detour. Neither change was kept. A seed that already lies in a row that may take a cluster now stays where it is, as in run r10, and the ECO stage is run r10's. Run r14 rebuilt the tile so from a clean checkout of the main line (``make tile-gds tile-views``, 8 threads). Its databases, DEF and timing views are byte for byte those of run r10, and its GDS differs only in the GDS's date fields. ``signoff run signoff/xe_tile.toml -j 6`` on it gave::
+
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+
+with setup +0.100 ns, hold +0.074 ns, 412,547 um² of cells and 19.77 mW, within the record of ``runs/signoff.csv``. The trial of the metal-only stage (see its record) ran on run r10's database, which is therefore also the tile that the main line builds.
 
 .. list-table::
    :header-rows: 1
@@ -109,4 +113,4 @@ The ECO stage routes its nets with every other wire held, and in the tile at 76%
      - -0.472
    * - r14
      - clean checkout of the restored flow
-     - RESULT14
+     - +0.093 (sign-off +0.100)
