@@ -96,3 +96,5 @@ The west end's vertical and horizontal passages were at their limit in release 1
    * - r31
      - r30 with repeaters on the reset trunk's first span (not kept)
      - setup -0.940 ns, -0.333 ns after repair; 518 hold endpoints, -1.184 ns at model memory B; stopped
+
+After run r31 the spare placement was changed once more for the tile's sake: a seed that already lies in a row that may take a cluster and outside the keep-outs stays where it is (see the tile's runs r11 to r14). The top of the main line therefore places its clusters from slightly different points than run r30 did, and has not been run since.
