@@ -94,7 +94,7 @@ The ECO stage routes its nets with every other wire held, and in the tile at 76%
 
     SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
 
-with setup +0.100 ns, hold +0.074 ns, 412,547 um² of cells and 19.77 mW, within the record of ``runs/signoff.csv``. The trial of the metal-only stage (see its record) ran on run r10's database, which is therefore also the tile that the main line builds.
+with setup +0.100 ns, hold +0.074 ns, 412,547 um² of cells and 19.77 mW, within the record of ``runs/signoff.csv``. The same run with ``--release`` also ended in SIGNOFF PASS (29 checks). The trial of the metal-only stage (see its record) ran on run r10's database, which is therefore also the tile that the main line builds.
 
 .. list-table::
    :header-rows: 1

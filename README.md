@@ -6,7 +6,7 @@ Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG
 
 Release 1.2 of the block comes from tile run tile-r5 and top run top-r21, which `make signoff` rebuilt from a clean checkout of commit be6074e (runs/release_1_2.rst). Both levels are signed off there. Each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization.
 
-The main line holds release 1.3's work, which is not signed off: spare cells in both levels, the revision in tie cells, a metal-only change stage, and an ECO stage on the routed tile. The tile of release 1.3 (run tile-r10) passes every sign-off check. A clean checkout of the main line rebuilt it byte for byte, and its sign-off ended in SIGNOFF PASS (run tile-r14, 29 checks). A trial of the metal-only stage on it passes sign-off with its frozen base layers and its equivalence to the scratch RTL (runs/metal_trials.rst). The top does not route yet: with its spare clusters placed, global routing of the west end runs over capacity (runs top-r22 to top-r31, runs/top_r22.rst), so `make signoff` on the main line stops at the top's global-routing stage, and the top's trial and release 1.3 are not done. The table below is release 1.2's, except the rows that name a run of release 1.3.
+The main line holds release 1.3's work, which is not signed off: spare cells in both levels, the revision in tie cells, a metal-only change stage, and an ECO stage on the routed tile. The tile of release 1.3 (run tile-r10) passes every sign-off check. A clean checkout of the main line rebuilt it byte for byte, and its sign-off ended in SIGNOFF PASS, also with `--release` (run tile-r14, 29 checks). A trial of the metal-only stage on it passes sign-off with its frozen base layers and its equivalence to the scratch RTL (runs/metal_trials.rst). The top does not route yet: with its spare clusters placed, global routing of the west end runs over capacity (runs top-r22 to top-r31, runs/top_r22.rst), so `make signoff` on the main line stops at the top's global-routing stage, and the top's trial and release 1.3 are not done. The table below is release 1.2's, except the rows that name a run of release 1.3.
 
 ## Targets
 
