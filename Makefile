@@ -117,7 +117,7 @@ top-synth:
 
 top-floorplan: top-synth tile-views
 	$(STAGE) xe_top floorplan 2_floorplan.odb $(TOP)/1_synth.v $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,floorplan.tcl,floorplan.tcl regions.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/floorplan.tcl
+	  $(call stage_scripts,xe_top,floorplan.tcl,floorplan.tcl regions.tcl route.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/floorplan.tcl
 
 top-scan: top-floorplan
 	$(STAGE) xe_top scan 3_scan.odb $(TOP)/2_floorplan.odb $(TOP_SDC) $(TILE_VIEWS) \

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). The route channel that release 1.3 adds to the top's west end, with the reset trunk's new first span, was reviewed before its first run (rows C1 to C6). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -272,3 +272,33 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The bridge's cluster takes ``fclk`` for its flops, which join the ``fclk`` chain.
      - the scan shift simulation and the crossings check on the top
+   * - C1
+     - The spare seeding stops the top's global placement. The farthest register at the model column's foot, ``u_model_mem.held[0]`` at (93.36, 20.79) um, lies 453.12 um from the nearest place that may take a cluster, (357.48, 209.79) um, once tile 0 moves 64.32 um east. A reach of 500 um allows 450 um at seeding. The distance before the change was 388.8 um at seeding, not the 365 um that the specification gave.
+     - serious
+     - The top's reach is 540 um, because the count of the Metal4 straps (row C4) moves tile 0 a further 18.24 um east, to 471.4 um at seeding.
+     - the top's global placement log (the clusters placed) and ``make check-spares`` on the final top
+   * - C2
+     - The reset trunk's first span, straight down from the synchronizer at (31.32, 822.06) um and east along the band, grows to 1,260.87 um, past the 1,200 um repeater step, so a repeater lands at (89.09, 249.39) um in the model column, the passage that is already full. Run top-r31 tried repeaters on that span and ended with 518 hold endpoints.
+     - serious
+     - The first span runs east above the memories and down the route channel, as the clock's feed does, and a trunk buffer whose point falls in the channel goes to the nearest row beside it.
+     - the top's clock-tree stage log, and the first span's delay and the recovery slack at ``u_tile5/rst_n`` on the global routes (1.047 ns in run top-r30)
+   * - C3
+     - The strip above the memories keeps exactly its rows (58,968 um² before, 58,997 um² after), so the 94% cell density per 100 um square that run top-r31 reached there after the clock tree (85% in release 1.2) stays as it was.
+     - serious
+     - The route channel keeps its rows from 40 um above the memories, where the spare clusters' keep-out ends, so the strip gains about 17,300 um² of rows (55 rows of 83.04 um).
+     - cell density of the placed top against release 1.2's 85%, and its global routes
+   * - C4
+     - The channel's width left out the core grid's Metal4 straps (1.84 um, one every 20.16 um), which take about five of each 42 tracks. The 366 routes would then take 81% of the router's capacity, not 75%.
+     - minor
+     - The straps are counted, and the channel is 82.56 um wide. The die is 5,465,408 um², under the 5,485,000 um² goal.
+     - the global routes' congestion in the west end
+   * - C5
+     - One row at y = 797.58 um stayed in the input column beside tile 0, which release 1.2 did not have, because only rows that ended below the memories' top were removed. The comment also said that cut_rows kept rows of 79 sites, while it dropped them.
+     - minor
+     - Every row of the input column that starts below the memories' top and its channel is removed, and the comment says why the column had no rows in release 1.2.
+     - row listing of the floorplan database
+   * - C6
+     - The change updated no document, although tile 0 and every east pin move and the die grows.
+     - minor
+     - The specification, the integration notes, the README and the pin order files follow the change with the run that makes them.
+     - ``make check-pin-order`` on the routed top

@@ -231,9 +231,11 @@ The top's regions are sized at 52% from the cells that each region holds. After 
 
 Each band also holds its share of the 1,500 hold delay cells that the banks' inputs need (250 ``sg13g2_dlygate4sd3_1`` per band). The largest band (band 5) then needs 34 rows of 3.78 um (128.52 um). Release 1.1's top placed 214 to 266 of them in each band (see *Where the top's area goes*).
 
-The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 250 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4 at half their capacity: 39 from the input stage and, when it does not cross memory B, the 41-bit model bus from the loader, 38.40 um for the 80 pins. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's own cells, 35,778 um², need 195.2 um of width at 52% with the two memories, less than the 250.08 um that the memories and the two columns take, so the columns set the width (the floorplan script's check counts the memories up to their top edge and asks for 197.1 um, which changes nothing). The regions are sized on the synthesized netlist, as the tile's 58% is; scan replacement then adds about 24% to every region.
+The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, a route channel, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 330 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4 at half their capacity: 39 from the input stage and, when it does not cross memory B, the 41-bit model bus from the loader, 38.40 um for the 80 pins. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's own cells, 35,778 um², need 195.2 um of width at 52% with the two memories, less than the 250.08 um that the memories and the two columns take, so the columns set the width (the floorplan script's check counts the memories up to their top edge and asks for 197.1 um, which changes nothing). The regions are sized on the synthesized netlist, as the tile's 58% is; scan replacement then adds about 24% to every region.
 
-The die is therefore 5,081.28 × 1,058.40 um (5.38 mm²), an aspect of 4.80:1. The 3.5:1 outline of the plan would need a die about 1,452 um tall at this width, which leaves a tile about 1,097 um tall at 37% utilization. Utilization and the row order are kept and the aspect is listed as open.
+Below the memories' top edge the west end's vertical routes pass only through its two columns, the memories' channels and the die's margin, 131.04 um in all. With the global router's reserve on Metal2 (0.65) and Metal4 (0.15), and the core grid's Metal4 straps (1.84 um every 20.16 um, five of each 42 tracks), these give about 300 vertical tracks. Release 1.2's top sent 301 global routes across that edge, and release 1.3's, with its spare clusters, 366 (run top-r31), and its global routes overflowed there (runs top-r22 to top-r31). A route channel east of memory B brings the passages to three quarters of the router's capacity for 366 routes, which takes 82.56 um. It has no rows up to 40 um above the memories, where the spare clusters' keep-out ends, so that the routes enter it free of cells. Above that its rows take some of the strip's cells, which reached 94% of the area of some 100 um squares after the tree in run top-r31 (85% in release 1.2). The input column has no rows between the band and the strip, as in release 1.2, where cut_rows dropped its rows of 79 sites. The clock's feed and the reset trunk's first span turn down in the route channel. The reset's span ran straight down from the synchronizer over memory A in release 1.2, which is closed to vertical routes there.
+
+The die is therefore 5,163.84 × 1,058.40 um (5.47 mm²), an aspect of 4.88:1. Release 1.2's die, without the route channel, was 5,081.28 um wide (5.38 mm², 4.80:1). The 3.5:1 outline of the plan would need a die about 1,475 um tall at this width, which leaves a tile about 1,120 um tall at 36% utilization. Utilization and the row order are kept and the aspect is listed as open.
 
 Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5, but never over a tile: a routing obstruction on Metal5 covers every tile, so that no top net can meet a tile's straps. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
 
@@ -321,9 +323,11 @@ A third floorplan removed the reserve for hold cells and sized the band from the
 Global routing of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Detailed routing of the top starts only from global routes without overflow. With Metal5 as its top routing layer, the global router counts no Metal5 capacity over a macro whose obstructions reach Metal4, so it found no way across the upright model memories, although their Metal5 holds only the single via stacks of their macro grid. For each complete global route the model memories' master is therefore read as a standard cell, whose obstructions the router takes shape by shape, so that Metal1 to Metal4 stay closed over the memories and Metal5 is open. The master is a block again before any other step runs. The west end's vertical tracks lie only beside and between the upright memories, and 80 congestion rounds clear them.
+Detailed routing of the top starts only from global routes without overflow. With Metal5 as its top routing layer, the global router counts no Metal5 capacity over a macro whose obstructions reach Metal4, so it found no way across the upright model memories, although their Metal5 holds only the single via stacks of their macro grid. For each complete global route the model memories' master is therefore read as a standard cell, whose obstructions the router takes shape by shape, so that Metal1 to Metal4 stay closed over the memories and Metal5 is open. The master is a block again before any other step runs. The west end's vertical tracks lie only beside and between the upright memories and in the route channel, and 80 congestion rounds clear them.
 
 The repairs on the global routes (slew and capacitance, the taps' second padding, setup with a margin of 0.5 ns and hold with a margin of 0.1 ns) time the slow corner with 12% more wire capacitance than nominal and the fast corner with 12% less, which are sign-off's extraction corners, and give vias the kit's resistance. The setup margin covers the register file's read paths, which run the height of the west end. The repairs' incremental routes can leave a few edges over, so the stage ends with a second complete route of the repaired design, which must again end without overflow.
+
+After detailed routing, each antenna round adds diodes and routes the changed nets again, up to five rounds in either level. A pin that breaks the rule in two rounds running gets an ``sg13g2_buf_8`` beside it, whose input has 3.2 times the gate area of a flop's scan input, and the buffer takes the long wire. In run top-r32 the scan input of ``u_input.chain_valid`` hung on 520 um of Metal2 of ``host_word[0]`` down the route channel, and the router joined the net's diodes on Metal3, so three rounds of diodes and two of routing the net anew left the same violation (ratio 460 against 200).
 
 Repairs on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -391,7 +395,7 @@ The cells of a cluster follow the cells that the two levels' own logic uses most
 
 A cluster has 21 cells and 330.2 um². Inverters, NAND, NOR, AOI21, the multiplexer and the buffer have twice the minimum drive, so they can drive a route across the reach below. The XOR, XNOR and OAI21 come in one drive only, and the buffer can follow them on a long route. The delay cell serves a hold repair on a new short path.
 
-Every register lies within the reach of the centre of a complete cluster, measured as a route runs (the sum of the distances in x and y): 300 um in the tile and 450 um in the top. A fix at that distance runs out to the cluster and back, 600 um of new wire, which at the slow corner with sign-off's capacitance is 116 fF and 1.24 kΩ. From a flop's output through a spare ``sg13g2_nand2_2`` to another flop, 300 um of wire each way add 0.64 ns at the slow corner (1.05 ns against 0.41 ns without the wires), with slews up to 0.46 ns against Liberty's 2.5 ns and 58 fF on each net against its 0.3 pF. That is under a tenth of the 8.51 ns cycle. At the top's 450 um the same route adds 0.97 ns, under an eighth of it. The top's reach is longer because no cluster stands in the west end's columns beside the upright model memories (see below), and the model column holds 222 registers down to its foot, about 365 um from the nearest place that may take a cluster. The reach bounds the wire, not the timing of a fix. A fix on a path with less slack than its detour (in the tile, about 30 endpoints have less than 0.64 ns) needs the nearest cluster well inside the reach, or a change that shortens the path elsewhere.
+Every register lies within the reach of the centre of a complete cluster, measured as a route runs (the sum of the distances in x and y): 300 um in the tile and 540 um in the top. A fix at that distance runs out to the cluster and back, 600 um of new wire, which at the slow corner with sign-off's capacitance is 116 fF and 1.24 kΩ. From a flop's output through a spare ``sg13g2_nand2_2`` to another flop, 300 um of wire each way add 0.64 ns at the slow corner (1.05 ns against 0.41 ns without the wires), with slews up to 0.46 ns against Liberty's 2.5 ns and 58 fF on each net against its 0.3 pF. That is under a tenth of the 8.51 ns cycle. At the top's 540 um the same route adds 1.16 ns, under a seventh of it. The top's reach is longer because no cluster stands in the west end's columns and route channel beside the upright model memories (see below), and the model column holds 222 registers down to its foot. The farthest of them, ``u_model_mem.held[0]``, lies 471 um from the nearest place that may take a cluster, east of the route channel (see *Floorplan*), and clusters are seeded 50 um inside the reach. The reach bounds the wire, not the timing of a fix. A fix on a path with less slack than its detour (in the tile, about 30 endpoints have less than 0.64 ns) needs the nearest cluster well inside the reach, or a change that shortens the path elsewhere.
 
 Clusters are placed after global placement and before the scan chains are stitched (``flow/scripts/spares.tcl``). One cluster goes to the centroid of the registers of each unit of the data flow. In the tile these are the six lanes, the result serializer with its output registers, and the chain register. In the top they are each station, in its band, and in the west end the input stage, the bridge, the register file and the loader, and at the east end the visibility output stage. Further clusters are then added while any register lies more than 50 um short of the reach from every cluster, each at the middle of the uncovered registers near the farthest one. The 50 um covers the moves of detailed placement and the spread of a cluster's cells about its point, which left the top's farthest register 24 um beyond the seeding distance in a first trial. No cluster stands in a row narrower than 60 um, which keeps clusters out of the west end's model and input columns. In the top no cluster stands in the west end below the memories' top and 40 um above it, nor within 20 um east of tile 0's west edge, so that the columns' ends stay free as well: clusters there took the clock trunk's and the reset trunk's global routes round the west end (run top-r29). A point that falls where no cluster may stand moves to the nearest place that may take one. With clusters in the model column, global routing of the top left nets over capacity there and the clock's leaf wires down the column came 1 to 2 ns late, in every variant of its clocking that was tried (runs top-r22 to top-r28). The cells of a cluster are packed into rows of at most 26 um and stand in the rows nearest its point that are free of cells already fixed. They are then fixed there (``FIRM``), so that legalization neither splits a cluster nor moves it. In a first trial, whose clusters stood in two rows and stayed movable, the loader's cluster in the model column was scattered by legalization over 400 um. The project's spare check measures the reach on each level's final database and fails where a cluster lacks a cell of the mix or a register lies farther than its level's reach from every complete cluster.
 

@@ -27,17 +27,16 @@ proc pin_location {iterm} {
   return [list [microns $x] [microns $y]]
 }
 
-# the row nearest to a point, and the site under it
+# The row nearest to a point, and the site under it. A point in the west end's
+# route channel, which has no rows, goes to the nearest row beside it.
 proc place_near {inst x y} {
   global block dbu
   set width [[$inst getMaster] getWidth]
   set best ""
   foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box xMin] > $x * $dbu || [$box xMax] - $width < $x * $dbu} {
-      continue
-    }
-    set distance [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}]
+    set x_off [expr {max(0.0, [$box xMin] - $x * $dbu, $x * $dbu - ([$box xMax] - $width))}]
+    set distance [expr {$x_off + abs(([$box yMin] + [$box yMax]) / 2.0 - $y * $dbu)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
       set best [list $distance $row]
     }
@@ -49,6 +48,7 @@ proc place_near {inst x y} {
   set box [$row getBBox]
   set site [$row getSpacing]
   set column [expr {round(($x * $dbu - [$box xMin] - $width / 2.0) / $site)}]
+  set column [expr {min(max($column, 0), ([$box xMax] - [$box xMin] - $width) / $site)}]
   $inst setOrient [$row getOrient]
   $inst setLocation [expr {[$box xMin] + $column * $site}] [$box yMin]
   $inst setPlacementStatus PLACED
@@ -228,11 +228,21 @@ set net [add_buffer rst_trunk_root $trunk_buffer $root_x $root_y $reset_root]
 set reset_taps [dict create]
 lassign [centroid [dict get $reset_groups west]] x y
 dict set reset_taps west [add_buffer rst_tap_west $trunk_buffer $x $y $net]
+# The first span leaves the west end as the clock's feed does, east above the
+# memories and down the route channel. Straight down from the synchronizer it
+# would cross memory A, which is closed to vertical routes.
+set model_east [tcl::mathfunc::max {*}[lmap model $models {microns [[$model getBBox] xMax]}]]
+set turn_x [expr {($model_east + $west_edge) / 2}]
 set reset_y [expr {$band_y - 6 * $row_height}]
 set from [list $root_x $root_y]
 for {set column 0} {$column < $columns} {incr column} {
   set x [lindex $column_x $column]
-  set net [add_path rst_trunk_$column [list $from [list [lindex $from 0] $reset_y] [list $x $reset_y]] $net]
+  if {$column == 0} {
+    set points [list $from [list $turn_x $root_y] [list $turn_x $reset_y] [list $x $reset_y]]
+  } else {
+    set points [list $from [list $x $reset_y]]
+  }
+  set net [add_path rst_trunk_$column $points $net]
   set net [add_buffer rst_trunk_$column $trunk_buffer $x $reset_y $net]
   set from [list $x $reset_y]
   if {[dict exists $reset_groups $column]} {
@@ -311,11 +321,9 @@ dict for {group iterms} $groups {
 }
 
 # Feed from the port to the middle of the strip: east above the model memories,
-# down the input stage's column, then east along the band.
+# down the route channel, then east along the band.
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
-set model_east [tcl::mathfunc::max {*}[lmap model $models {microns [[$model getBBox] xMax]}]]
-set turn_x [expr {($model_east + $west_edge) / 2}]
 set core_x [microns [[$block getCoreArea] xMin]]
 
 # Slots on the column pitch: the west end is one pitch west of tile 0, and the slots

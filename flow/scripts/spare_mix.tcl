@@ -19,8 +19,8 @@ set tie_loads 8
 # Every register lies within this distance of a cluster's centre. Clusters are
 # seeded closer by a margin, because detailed placement still moves them. The
 # top's reach is longer, because its clusters keep out of the west end's
-# columns beside the upright model memories.
-set spare_reach [dict get {xe_tile 300.0 xe_top 450.0} $level]
+# columns and route channel beside the upright model memories.
+set spare_reach [dict get {xe_tile 300.0 xe_top 540.0} $level]
 set seed_margin 50.0
 
 # Rows narrower than this, the west end's columns, take no cluster. With

@@ -109,6 +109,24 @@ if {$needed > $west_width} {
   set input_column [expr {$input_column + ceil(($needed - $west_width) / $site_width) * $site_width}]
   set west_width [expr {2 * $model_slot + $model_column + $input_column}]
 }
+
+# Below the memories' top edge the west end's vertical routes pass only through
+# its two columns, the memories' channels and the die's margin. Release 1.3's
+# placement sent 366 global routes on Metal2 and Metal4 across that edge (run
+# top-r31), where the global router gives those passages about 300 tracks, and
+# release 1.2's sent 301. A route channel without rows, east of memory B, brings
+# the passages to three quarters of the router's capacity for 366 routes. The
+# core grid's Metal4 straps (1.84 um, one every 20.16 um) take five of each 42
+# Metal4 tracks.
+source $::env(FLOW_DIR)/$level/route.tcl
+set west_routes 366
+set route_share 0.75
+set metal4_free [expr {1.0 - 5.0 / 42.0}]
+set vertical_tracks [expr {(1.0 - [dict get $layer_adjustments Metal2]) / 0.48 +
+  (1.0 - [dict get $layer_adjustments Metal4]) * $metal4_free / 0.48}]
+set passages [expr {$margin + 4 * $channel + $model_column + $input_column}]
+set route_channel [expr {max(0.0, ceil(($west_routes / $route_share / $vertical_tracks - $passages) / $site_width)) * $site_width}]
+set west_width [expr {$west_width + $route_channel}]
 # Tiles and memories stand on the routing grid, so that their pins meet the
 # top's tracks.
 set west_width [expr {ceil($west_width / $site_width - 1e-9) * $site_width}]
@@ -121,9 +139,9 @@ initialize_floorplan -site [$site getName] \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y $core_right $core_top]
 make_grid_tracks
-puts [format "die %.2f x %.2f um (%.0f um2, aspect %.2f), west end %.2f um (model column %.2f, input column %.2f for %d pins), band %d rows, tile pitch %.2f um" \
+puts [format "die %.2f x %.2f um (%.0f um2, aspect %.2f), west end %.2f um (model column %.2f, input column %.2f for %d pins, route channel %.2f), band %d rows, tile pitch %.2f um" \
   $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] $west_width $model_column \
-  $input_column $low_inputs $band_rows $pitch]
+  $input_column $low_inputs $route_channel $band_rows $pitch]
 
 # macros
 foreach tile $tiles {
@@ -157,6 +175,44 @@ foreach region $blockages {
   create_blockage -region $region
 }
 cut_rows -halo_width_x $channel -halo_width_y $halo -row_min_width [expr {10 * $row_height}]
+
+# The route channel has no rows up to 40 um above the memories, where the
+# spare clusters' keep-out ends, so that the routes enter it free of cells.
+# Above that, its rows take some of the strip's cells. The input column has no
+# rows between the band and the strip above the memories, as in release 1.2,
+# where cut_rows dropped its rows of 79 sites.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set channel_x0 [expr {round(([lindex $model_x 1] + $model_width + $channel) * $dbu)}]
+set channel_x1 [expr {$channel_x0 + round($route_channel * $dbu)}]
+set channel_top [expr {round(($core_y + $model_height + 40.0) * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] <= $channel_x0 || [$box xMin] >= $channel_x1 || [$box yMin] >= $channel_top} {
+    continue
+  }
+  set row_site [$row getSite]
+  set spacing [$row getSpacing]
+  lassign [$row getOrigin] row_x row_y
+  set pieces [list [list $row_x [expr {($channel_x0 - $row_x) / $spacing}]]]
+  set east_x [expr {$row_x + int(ceil(double($channel_x1 - $row_x) / $spacing)) * $spacing}]
+  lappend pieces [list $east_x [expr {([$box xMax] - $east_x) / $spacing}]]
+  set name [$row getName]
+  set orient [$row getOrient]
+  odb::dbRow_destroy $row
+  foreach piece $pieces suffix {west east} {
+    lassign $piece x sites
+    if {$sites * $spacing >= 10 * $row_height * $dbu} {
+      odb::dbRow_create $block ${name}_$suffix $row_site $x $row_y $orient HORIZONTAL $sites $spacing
+    }
+  }
+}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $channel_x0 && [$box xMax] <= round($tile_x * $dbu) &&
+      [$box yMin] >= round(($band_y + $band_height) * $dbu) && [$box yMin] < round($model_top * $dbu)} {
+    odb::dbRow_destroy $row
+  }
+}
 
 # pins
 set pin_depth 1.2

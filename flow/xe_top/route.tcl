@@ -24,7 +24,7 @@ set grt_setup_margin 0.5
 
 # antennas
 set antenna_diode sg13g2_antennanp
-set antenna_iterations 3
+set antenna_iterations 5
 set antenna_margin 10
 
 # detailed route
