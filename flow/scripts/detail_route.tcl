@@ -10,12 +10,6 @@ detailed_route {*}$route_args
 # antennas on the routed wires
 # The global routes miss some long nets, which the router lays on one layer
 # across the tile. Each round adds diodes and routes the changed nets again.
-# Where a pin breaks the rule in two rounds running, the router has joined its
-# diode above the layer at fault, and routing the net anew gave the same wires
-# (run top-r32). Such a pin gets a buffer beside it instead, whose larger gate
-# takes the long wire: sg13g2_buf_8's input has 3.2 times the gate of a flop's
-# scan input.
-set antenna_buffer sg13g2_buf_8
 proc antenna_pins {report} {
   set pins {}
   set net ""
@@ -33,55 +27,20 @@ proc antenna_pins {report} {
   close $handle
   return $pins
 }
-set block [ord::get_db_block]
 set round 0
 set failing {}
-set buffered 0
 while {[check_antennas -report_file $build/reports/route_antenna.rpt] && $round < $antenna_iterations} {
   set pins [antenna_pins $build/reports/route_antenna.rpt]
-  set again {}
+  set repeated 0
   foreach pin $pins {
     if {$pin in $failing} {
-      lappend again $pin
+      incr repeated
     }
+  }
+  if {$repeated} {
+    break
   }
   set failing $pins
-  if {[llength $again]} {
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    foreach pin $again {
-      lassign $pin net_name inst_name pin_name
-      set iterm [[$block findInst $inst_name] findITerm $pin_name]
-      set net [$iterm getNet]
-      lassign [$iterm getAvgXY] found x y
-      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $antenna_buffer] antenna_buffer$buffered]
-      set out [odb::dbNet_create $block antenna_buffer${buffered}_out]
-      $iterm disconnect
-      $iterm connect $out
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm X] connect $out
-      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-      $buffer setPlacementStatus PLACED
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      puts "antenna round [expr {$round + 1}]: $inst_name/$pin_name on [$net getName] takes antenna_buffer$buffered"
-      incr buffered
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    global_connect
-    global_route -end_incremental
-  }
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_margin
   detailed_route {*}$route_args
   incr round
@@ -89,9 +48,15 @@ while {[check_antennas -report_file $build/reports/route_antenna.rpt] && $round 
 
 set violations [detailed_route_num_drvs]
 puts "route violations $violations, antenna rounds $round"
+
+# A pin that breaks the rule in two rounds running had its diode joined above
+# the layer at fault (run top-r32). The ECO stage gives it a buffer, routing
+# only the nets that change, because a new route here laid the clock trunk
+# anew as well and left it open.
+set handle [open $build/reports/route_antenna_pins.txt w]
 if {[check_antennas -report_file $build/reports/route_antenna.rpt]} {
-  write_db $build/6_3_route_antenna.odb
-  error "antenna violations left after $round rounds, see route_antenna.rpt"
+  puts $handle [join [antenna_pins $build/reports/route_antenna.rpt] \n]
 }
+close $handle
 
 write_db $build/6_3_route.odb

@@ -114,6 +114,32 @@ foreach inst [$block getInsts] {
   }
 }
 
+# A pin that the route stage's diodes left over the antenna rule gets an
+# sg13g2_buf_8 beside it, whose input has 3.2 times the gate area of a flop's
+# scan input, so that the buffer takes the long wire.
+set antenna_buffers 0
+if {$round == 1 && [file exists $build/reports/route_antenna_pins.txt]} {
+  set handle [open $build/reports/route_antenna_pins.txt]
+  set antenna_pins [split [string trim [read $handle]] \n]
+  close $handle
+  foreach entry $antenna_pins {
+    if {$entry eq ""} {
+      continue
+    }
+    lassign $entry net_name inst_name pin_name
+    set box [[[$block findInst $inst_name] findITerm $pin_name] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+    set load [get_pins $inst_name/$pin_name]
+    if {[llength $load] != 1} {
+      error "antenna pin $inst_name/$pin_name not found"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $load -location [list $x $y] \
+      -buffer_name eco${round}_antenna_[incr antenna_buffers] -net_name eco${round}_antenna_net_$antenna_buffers
+    puts "eco: $inst_name/$pin_name on $net_name takes eco${round}_antenna_$antenna_buffers"
+  }
+}
+
 # Setup and hold are repaired only where routing left a miss or nearly so. A
 # hold repair to the flow's margin added 138 hold cells on run top-r4, whose
 # nets the router then took with 73 clock nets beside them, and run top-r14
