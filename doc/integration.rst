@@ -13,7 +13,7 @@ Outline and keep-outs
    * - Item
      - Value
    * - ``xe_top`` outline
-     - 5,081.28 × 1,058.40 um, origin at the lower left corner
+     - 5,163.84 × 1,058.40 um, origin at the lower left corner
    * - ``xe_tile`` outline
      - 790.08 × 703.08 um, placed six times in one row along the north, 10.08 um apart
    * - layers used by the block
@@ -28,9 +28,9 @@ The chip must not route over the block on Metal1 to TopMetal1. The block's own g
 Supply and TopMetal2
 --------------------
 
-The block's supply pins are its TopMetal1 straps, 2.2 um wide, VDD and VSS alternating across the whole die on a 14.4 um pitch, so each net has one strap every 14.4 um (351 VDD and 352 VSS straps). The chip must cross them with its own TopMetal2 grid and drop vias onto every strap of the same net at each crossing.
+The block's supply pins are its TopMetal1 straps, 2.2 um wide, VDD and VSS alternating across the whole die on a 14.4 um pitch, so each net has one strap every 14.4 um (357 straps of each). The chip must cross them with its own TopMetal2 grid and drop vias onto every strap of the same net at each crossing.
 
-Sign-off's IR analysis assumes TopMetal2 straps running east to west over the block, one net every 100 um, VDD first at 100 um above the die's lower edge (VDD at y = 100, 300, …, 900 um and VSS at y = 200, 400, …, 1,000 um). The top is fed at every crossing of those straps with its TopMetal1 straps of the same net, 1,755 points on VDD and 1,760 on VSS (``signoff/xe_top.power.toml``, written by ``make power-sources``). A chip grid at that pitch or finer, with its own drop to these points kept within the chip's share, meets the analysis.
+Sign-off's IR analysis assumes TopMetal2 straps running east to west over the block, one net every 100 um, VDD first at 100 um above the die's lower edge (VDD at y = 100, 300, …, 900 um and VSS at y = 200, 400, …, 1,000 um). The top is fed at every crossing of those straps with its TopMetal1 straps of the same net, 1,785 points on each rail (``signoff/xe_top.power.toml``, written by ``make power-sources``). A chip grid at that pitch or finer, with its own drop to these points kept within the chip's share, meets the analysis.
 
 .. list-table::
    :header-rows: 1

@@ -394,6 +394,24 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0 on the first route
      - not run
      - 480,987 after the tree
+   * - top-r32
+     - xe_top
+     - GDS with a route channel in the west end; sign-off FAIL: ``host_word[0]`` open at an antenna buffer added in the route stage
+     - +0.556 (flow)
+     - 0
+     - +0.038 (flow)
+     - 0
+     - 0
+     - 480,170
+   * - top-r33
+     - xe_top
+     - GDS, the antenna buffer added by the ECO stage; sign-off on the main line's build
+     - +0.585 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 480,170
 
 Records
 -------
@@ -419,7 +437,8 @@ Records
 - ``release_1_2.rst``: the sign-off runs, project checks and hand-off of release 1.2.
 - ``tile_r6.rst``: runs tile-r6 to tile-r14, the tile with spare clusters, its margins at sign-off's capacitance and its ECO stage on the routed tile.
 - ``top_r22.rst``: runs top-r22 to top-r31, the top with spare clusters, the west end's clock and global routes, none routed.
-- ``metal_trials.rst``: the trial of the metal-only change stage on the tile.
-- ``xe_top_routed.png``: the routed top (run top-r21).
+- ``top_r32.rst``: runs top-r32 and top-r33, the route channel in the top's west end and the antenna buffer of the ECO stage.
+- ``metal_trials.rst``: the trials of the metal-only change stage on both levels.
+- ``xe_top_routed.png``: the routed top (run top-r33).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).

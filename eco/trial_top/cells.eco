@@ -32,11 +32,13 @@ connect spare_visibility_flop0 RESET_B u_station5.u_fifo.g_entry\[3\].value\[32\
 net trial_data_n
 connect spare_visibility_o21ai_1_0 A1 wire3612/X
 connect spare_visibility_o21ai_1_0 A2 spare_visibility_flop0/Q
-connect spare_visibility_o21ai_1_0 B1 wire623/X
+connect spare_visibility_o21ai_1_0 B1 vis_data\[0\]$_DFF_PN0_/Q
 connect spare_visibility_o21ai_1_0 Y trial_data_n
 connect spare_visibility_inv_2_1 A trial_data_n
 
-# the port's buffer takes the result
+# The result goes back east to the port's sg13g2_buf_8, whose input gate takes
+# the 500 um route within the antenna rule. The port's sg13g2_buf_1 broke it
+# at a ratio of 428 against 200, and a metal-only change can add no diode.
 net trial_data
 connect spare_visibility_inv_2_1 Y trial_data
-connect output7128 A trial_data
+connect wire623 A trial_data
