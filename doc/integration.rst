@@ -42,19 +42,19 @@ Sign-off's IR analysis assumes TopMetal2 straps running east to west over the bl
      - Run
    * - ``xe_tile``, fed at its Metal5 straps
      - 1.5%
-     - 0.056% (0.67 mV)
-     - tile-r5
+     - 0.058% (0.69 mV)
+     - tile-r10
    * - ``xe_top`` with the tiles as their own runs state, fed at the points above
      - 1.5%
-     - 0.115% (1.38 mV)
-     - run top-r21
+     - 0.080% (0.96 mV)
+     - run top-r33
 
-The two drops add, so the block takes about 0.17% of the 3% per rail and leaves the rest to the chip's TopMetal2 grid and package. The power of the tiles enters the top's analysis only as their own run states it, so the top's figure is an estimate. The SRAMs' supply pins are their Metal4 bands, joined to the grid by the top's macro grids, and their power is the Liberty model's.
+The two drops add, so the block takes about 0.14% of the 3% per rail and leaves the rest to the chip's TopMetal2 grid and package. The power of the tiles enters the top's analysis only as their own run states it, so the top's figure is an estimate. The SRAMs' supply pins are their Metal4 bands, joined to the grid by the top's macro grids, and their power is the Liberty model's.
 
 Clocks and port budgets
 -----------------------
 
-``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics, at each corner's capacitance as sign-off reads it (run top-r21).
+``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics, at each corner's capacitance as sign-off reads it (run top-r33).
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +65,13 @@ Clocks and port budgets
      - Skew, slow
      - Skew, fast
    * - ``clk`` to every flop of both levels (limit 4.6 ns and 0.7 ns)
-     - 3.118 to 3.649 ns
-     - 0.531 ns
-     - 0.243 ns
-   * - ``fclk`` to the bridge's 85 flops
-     - 0.702 to 0.839 ns
-     - 0.137 ns
-     - 0.057 ns
+     - 2.705 to 3.302 ns
+     - 0.596 ns
+     - 0.248 ns
+   * - ``fclk`` to the bridge's 87 flops
+     - 0.689 to 0.807 ns
+     - 0.117 ns
+     - 0.046 ns
 
 The channelizer, the readout and the fabric must clock their interface registers with the same insertion as this block, because every port budget counts from the mean clock arrival at the port registers (``at_mean_arrival``).
 
@@ -129,7 +129,7 @@ No chain ends on a synchronizer's first stage. The chains are checked by the pro
 Spare cells and revision
 ------------------------
 
-Both levels carry clusters of spare cells for a later fix in the metal layers alone: two scan flops and fourteen gates each, with inputs tied low by tie cells of the cluster and outputs open (see the specification, *Spare cells and metal-only changes*). The tile has 16 clusters, every tile register within 300 um of one, and the top is planned with 16, every top register within 450 um of one. Release 1.3's top does not route yet, so its clusters exist only in its placement. The low byte of ``ID`` is the block's revision, 0x01 in release 1.3. It is set by tie cells, so a metal-only fix at either level bumps it with wiring alone. A fix is a patch of connections under ``eco/``, which ``flow/scripts/metal_eco.tcl`` applies to a copy of the final database, routing only the changed nets and the wires next to the moved pins. The chip's own masks below Metal1 and the block's supply grid do not change.
+Both levels carry clusters of spare cells for a later fix in the metal layers alone: two scan flops and fourteen gates each, with inputs tied low by tie cells of the cluster and outputs open (see the specification, *Spare cells and metal-only changes*). The tile has 16 clusters, every tile register within 300 um of one, and the top 12, every top register within 540 um of one. The low byte of ``ID`` is the block's revision, 0x01 in release 1.3. It is set by tie cells, so a metal-only fix at either level bumps it with wiring alone. A fix is a patch of connections under ``eco/``, which ``flow/scripts/metal_eco.tcl`` applies to a copy of the final database, routing only the changed nets and the wires next to the moved pins. The chip's own masks below Metal1 and the block's supply grid do not change.
 
 What the block leaves unchecked
 -------------------------------
@@ -181,12 +181,12 @@ The platform's extraction rules hold one nominal model. Sign-off times the slow 
 
 Resistance is nominal at every corner. A reader that honours the capacitance unit needs no scaling of its own. ``make handoff`` fails if the three files differ in anything but that unit and their date line. The top's sign-off reads the tile's slow and fast models, so the tile's boundary arcs are timed at the capacitance of their corner.
 
-Every view is built from committed files and none is committed. The views of release 1.2 come from tile run tile-r5 and top run top-r21, and both are signed off.
+Every view is built from committed files and none is committed. The views of release 1.3 come from tile run tile-r10 and top run top-r33, and both are signed off.
 
 Pin order
 ---------
 
-The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The committed tables come from the final databases of runs tile-r5 and top-r4, and those of runs top-r9, top-r10 and top-r21 equal them, since none of them changes the floorplan and the ECO stage moves no pin.
+The pin order of every edge of both levels is committed in ``doc/pins/``, one CSV file for each level and edge (``xe_top_west.csv`` and so on). The top's west edge faces the channelizer, its east edge the readout and its north edge the fabric. The tile's tables serve the integration of the top. The top's south edge and the tile's north edge have no signal pins, so their tables hold no rows. ``make pin-order`` writes the tables from the ``6_final.odb`` of each level, and ``make check-pin-order`` compares them with it. The tile's committed tables come from the final database of run tile-r5, and run tile-r10's equal them. The top's come from the final database of run top-r32, and run top-r33's equal them. Release 1.3's route channel moved tile 0 and every pin of the top's east edge 82.56 um east of release 1.2's.
 
 Each file starts with a comment line that names its generator and gives the die size, followed by the column names. The pins are listed in order along the edge, from south to north on the west and east edges and from west to east on the north and south edges.
 

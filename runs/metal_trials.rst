@@ -1,7 +1,7 @@
 Trials of the metal-only change stage
 =====================================
 
-The stage was tried on the tile's final database, in a build folder of its own (``make trial-tile``, ``make trial-top``), with a scratch change of the RTL that a patch under ``eco/`` applies to a copy of ``rtl/``. Neither trial is released. The scratch RTL's new register is named after the spare flop that carries it, because sign-off's RTL comparison pairs registers by name and failed on the first tile trial, whose register was named ``after_beat``, with the spare flop unpaired.
+The stage was tried on each level's final database, in a build folder of its own (``make trial-tile``, ``make trial-top``), with a scratch change of the RTL that a patch under ``eco/`` applies to a copy of ``rtl/``. Neither trial is released. The scratch RTL's new register is named after the spare flop that carries it, because sign-off's RTL comparison pairs registers by name and failed on the first tile trial, whose register was named ``after_beat``, with the spare flop unpaired.
 
 Tile
 ----
@@ -43,4 +43,19 @@ The held testbench, whose expected values the change does not touch at the top's
 Top
 ---
 
-The top's trial is prepared and was not run, because release 1.3's top has no routed database (runs top-r22 to top-r30). Its scratch change (``eco/trial_top/rtl.patch``) sets the revision to 0xFE, so that every bit of ``ID[7:0]`` moves to the other cell of its pair, and holds ``vis_data[0]`` low in a cycle without a value on slot 0 that follows one with a value, with a spare flop, two inverters and an OAI21 of the visibility cluster. The patch of connections (``eco/trial_top/cells.eco``) is to be written from the routed top's instance names. The scratch testbench for it needs only ``ID_VALUE`` set to 0x584500FE, since the visibility checker reads ``vis_data`` only with ``vis_valid`` set.
+The scratch change (``eco/trial_top/rtl.patch``) sets the revision to 0xFE, so that every bit of ``ID[7:0]`` moves to the other cell of its pair, and holds ``vis_data[0]`` low in a cycle without a value on slot 0 that follows one with a value. A spare flop of the visibility cluster loads the inverted valid of slot 0, and a spare inverter, an OAI21 and a second inverter give the data AND (valid OR flop) to the port's ``sg13g2_buf_8`` (``eco/trial_top/cells.eco``). The flop's reset comes from a branch of the reset tree with six loads. The testbench's visibility checker reads ``vis_data`` only with ``vis_valid`` set, so only ``ID`` changes what it sees.
+
+The first patch gave the result to the port's ``sg13g2_buf_1``. The stage routed it, but the new route of about 500 um on Metal3 broke the antenna rule at that buffer's input (ratio 428 against 200), and at the valid output's ``sg13g2_buf_1``, and five rounds of jumpers did not mend either, so the stage stopped::
+
+    eco route: 0 violations, antenna rounds 5
+    Error: eco_splice.tcl, 148 antenna violations after the ECO, see eco_antenna.rpt
+
+A metal-only change can add no diode, so the patch now ends at the ``sg13g2_buf_8`` ahead of the port buffer, whose input has four times that gate area, and takes the data from the output register itself. The stage then ran on run top-r33's final database::
+
+    metal eco: 30 changes, 26 nets to route
+    eco route: 20651 nets held, 66 to route, 48 of them released
+    eco route: 0 violations, antenna rounds 0
+    eco splice: 66 nets spliced, 48 of them held nets released, 0 diodes
+    metal eco: 46523 cells unchanged
+
+TRIALTOP
