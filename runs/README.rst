@@ -412,6 +412,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0
      - 0
      - 480,170
+   * - trial-top
+     - xe_top
+     - metal-only trial on top-r33, sign-off without bench (25 checks pass)
+     - +0.585 (sign-off)
+     - 0 (sign-off)
+     - +0.058 (sign-off)
+     - 0
+     - 0
+     - 480,170
 
 Records
 -------

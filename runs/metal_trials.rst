@@ -58,4 +58,28 @@ A metal-only change can add no diode, so the patch now ends at the ``sg13g2_buf_
     eco splice: 66 nets spliced, 48 of them held nets released, 0 diodes
     metal eco: 46523 cells unchanged
 
-TRIALTOP
+Besides the 26 nets of the patch, 48 kept nets with Metal1 or Metal2 wiring within 2 um of the moved pins were routed again. No antenna round was needed.
+
+``signoff run signoff/xe_top_trial.toml`` ran every check but the bench, coverage, mutants, the gate simulation and the project's record (``make trial-top-checks``). It gave SIGNOFF PARTIAL with 25 checks passed and none failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - frozen
+     - base_layers, pins and outline: 0 changes
+   * - equiv
+     - 265 of 265 outputs and 4,915 of 4,915 registers proved equal to the scratch RTL's synthesis
+   * - rtl
+     - 265 of 265 outputs and 5,392 of 5,392 registers proved equal to the scratch RTL
+   * - slack
+     - setup +0.585 ns, hold +0.058 ns, as on the released top
+   * - drc, lvs
+     - clean (862 rules); no opens or shorts
+   * - ir, power
+     - 0.080% drop; 150.51 mW
+
+The project's checks ran on the patched database with the released tile: the scan shift simulation passed on every chain, the clock tree passed (``clk`` 2.705 to 3.304 ns, skew 0.598 ns at the slow corner), and flat timing passed at both corners in both modes. At the fast corner the new path from slot 0's valid register to ``vis_data[0]`` is the worst setup path, with 2.704 ns.
+
+The held testbench ran from a copy of the repository outside it, whose ``ID_VALUE`` in the bench package, the reference model's ``ID`` and the reset case's expected read were set to 0x584500FE and whose cases were generated again (``signoff run signoff/xe_top_trial.toml --only bench,gatesim``): the bench passed 15 of 15 runs and the gate simulation 22 of 22 on the trial's netlist. Before the reset case was generated again, its read of ``ID`` failed, as it should, with 0x584500FE against 0x58450001.

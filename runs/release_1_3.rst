@@ -22,7 +22,12 @@ Sign-off
     SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
     SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
 
-RELEASERUNS
+The two release runs, which fail on any open item, ran in the same checkout once ``make signoff`` had ended, and passed::
+
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's sign-off on the main line's build of run top-r33, which wrote its figures to ``runs/signoff.csv`` with ``--record``, passed as well (30 checks, the record not compared).
 
 .. list-table::
    :header-rows: 1
@@ -132,12 +137,15 @@ Project checks
    * - revision cells
      - PASS: 16 cells, revision 0x01 as in the RTL
 
-HANDOFF
+Hand-off
+--------
+
+``make handoff`` wrote both levels' views into ``build/LEVEL/handoff/`` in about two minutes, beside the top's release run: GDS, LEF, Liberty and SPEF for the slow, typical and fast corners, the netlist with and without supply pins, the constraints of each mode at each corner, and the pin order. The SPEF files carry ``*C_UNIT 1.12 PF``, ``1 PF`` and ``0.88 PF`` at the slow, typical and fast corners.
 
 What was run
 ------------
 
-``make ci`` CIRESULT The back-end commands ran inside ``make signoff``, and ``make project-checks`` inside it. ``make pin-order`` and ``make power-sources``, which rewrite committed files, ran on the main line's build of run top-r33, which is byte for byte the release's, and their checks passed in the release checkout. The trials of the metal-only stage ran on the main line's build, on the same final databases.
+``make ci`` CIRESULT The back-end commands ran inside ``make signoff``, and ``make project-checks`` inside it. ``make pin-order`` and ``make power-sources``, which rewrite committed files, ran on run top-r32's final database, whose pins and grid are run top-r33's, and their checks passed on the release's databases. The trials of the metal-only stage ran on the main line's build, on the same final databases.
 
 Not checked
 -----------
