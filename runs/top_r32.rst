@@ -44,3 +44,44 @@ Run top-r33
 -----------
 
 The route stage now stops its diode rounds when a pin breaks the rule in two rounds running and lists it, and the first ECO round gives each listed pin an ``sg13g2_buf_8`` beside it. The ECO stage routes only the nets that it changes and holds every other wire, as for its timing repairs. Run top-r33 repeated run top-r32 from its global routes with this stage.
+
+The route stage's diode rounds stopped after the third, with the same pin listed::
+
+    route violations 0, antenna rounds 3
+    eco: u_input.chain_valid$_DFF_PN0_/SCD on host_word\[0\] takes eco1_antenna_1
+    eco: 11 cells added, 13 resized, 0 moved, 0 removed, 73 nets to route again
+    eco route: 0 violations, antenna rounds 1
+    eco splice: 211 nets spliced, 138 of them held nets released, 7 diodes
+
+The second ECO round added 12 hold cells. The final database has no open net, and its sign-off on the main line's build passed with every check (30 passed; its figures were written to ``runs/signoff.csv``). A clean checkout rebuilt it byte for byte (``release_1_3.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (top-r21)
+     - top-r33
+   * - Die (um)
+     - 5,081.28 × 1,058.40
+     - 5,163.84 × 1,058.40
+   * - First complete global route
+     - 12 s, no overflow
+     - 12 s, no overflow (run top-r31: 1 min 55 s, no overflow)
+   * - Clock window on the global routes (ns)
+     - 2.774 to 3.264
+     - 2.393 to 2.883
+   * - Reset trunk's first span (ns)
+     - 1.168
+     - 0.406, through one repeater
+   * - Hold cells added on the global routes
+     - 96
+     - 116
+   * - Sign-off setup and hold (ns)
+     - +0.437, +0.061
+     - +0.585, +0.058
+   * - Routed skew, slow and fast (ns)
+     - 0.531, 0.243
+     - 0.596, 0.248
+
+Not checked: the detailed router's own view of the channel's use (the guides were read only at global route), and whether a route channel narrower than 82.56 um would have served.
+
