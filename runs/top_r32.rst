@@ -6,7 +6,7 @@ Release 1.3's top did not route on release 1.1's floorplan (runs top-r22 to top-
 Cause
 -----
 
-The global routes of run top-r31 were compared with release 1.2's (run top-r21) on the same router settings. Across the upright memories' top edge at y = 790 um, 366 routes ran vertically on Metal2 and Metal4 west of tile 0 in run top-r31, against 301 in release 1.2, and the first complete route took 1 min 55 s against 12 s. The west end's passages below that edge are its two columns, the memories' channels and the die's margin, 131.04 um together, which give about 300 vertical tracks at the router's reserve and with the core grid's Metal4 straps. The model column carried 77 Metal4 routes against about 75 tracks. Release 1.2 had routed at the edge of that capacity. Release 1.3's netlist and spare clusters moved station 0's logic towards the foot of the input column during global placement, and the cells above the memories reached 96% of the area of a 100 um square after the tree (88% in release 1.2).
+The global routes of run top-r31 were compared with release 1.2's (run top-r21) on the same router settings. Across the upright memories' top edge at y = 790 um, 366 routes ran vertically on Metal2 and Metal4 west of tile 0 in run top-r31, against 301 in release 1.2, and the first complete route took 1 min 55 s against 12 s on the same settings outside the flow. The west end's passages below that edge are its two columns, the memories' channels and the die's margin, 131.04 um together, which give about 300 vertical tracks at the router's reserve and with the core grid's Metal4 straps. The model column carried 77 Metal4 routes against about 75 tracks. Release 1.2 had routed at the edge of that capacity. Release 1.3's netlist and spare clusters moved station 0's logic towards the foot of the input column during global placement, and the cells above the memories reached 96% of the area of a 100 um square after the tree (88% in release 1.2).
 
 The reset trunk's first span ran straight down from the synchronizer at x = 31 um, which is over memory A, closed to vertical routes. Its global route went round the memory, and the span took 1.05 to 1.17 ns in every run from release 1.2 on.
 
@@ -64,9 +64,9 @@ The second ECO round added 12 hold cells. The final database has no open net, an
    * - Die (um)
      - 5,081.28 × 1,058.40
      - 5,163.84 × 1,058.40
-   * - First complete global route
+   * - First complete global route in the flow
+     - 30 s, no overflow
      - 12 s, no overflow
-     - 12 s, no overflow (run top-r31: 1 min 55 s, no overflow)
    * - Clock window on the global routes (ns)
      - 2.774 to 3.264
      - 2.393 to 2.883
