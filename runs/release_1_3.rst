@@ -145,7 +145,7 @@ Hand-off
 What was run
 ------------
 
-``make ci`` CIRESULT The back-end commands ran inside ``make signoff``, and ``make project-checks`` inside it. ``make pin-order`` and ``make power-sources``, which rewrite committed files, ran on run top-r32's final database, whose pins and grid are run top-r33's, and their checks passed on the release's databases. The trials of the metal-only stage ran on the main line's build, on the same final databases.
+``make ci`` passed with an empty ``HOME`` on a clone of commit 4abe86a (524 s, 4 threads), whose later commits change only documents. The back-end commands ran inside ``make signoff``, and ``make project-checks`` inside it. ``make pin-order`` and ``make power-sources``, which rewrite committed files, ran on run top-r32's final database, whose pins and grid are run top-r33's, and their checks passed on the release's databases. The trials of the metal-only stage ran on the main line's build, on the same final databases.
 
 Not checked
 -----------
