@@ -4,7 +4,7 @@ Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG
 
 ![xe_top after routing (run top-r33)](runs/xe_top_routed.png)
 
-Release 1.3 of the block comes from tile run tile-r10 and top run top-r33, which `make signoff` rebuilt byte for byte from a clean checkout of commit 007137b (runs/release_1_3.rst). Later commits change only documents, run records, the recorded figures in `runs/signoff.csv`, the pending list and the top trial's patch. Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.2 it adds spare cells in both levels, the low byte of `ID` as a revision set by tie cells, a metal-only change stage that was tried on both levels, an ECO stage on the routed tile, and a route channel in the top's west end, which widens the die by 82.56 um. `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Release 1.2 (commit be6074e, tile run tile-r5 and top run top-r21) stays buildable from its commit.
+Release 1.3 of the block comes from tile run tile-r10 and top run top-r33, which `make signoff` rebuilt byte for byte from a clean checkout of commit 007137b and signed off after a fast-forward to commit 27ec155 that changed no input of the flow (runs/release_1_3.rst). Later commits change only documents, run records, the recorded figures in `runs/signoff.csv`, the pending list and the top trial's patch. Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.2 it adds spare cells in both levels, the low byte of `ID` as a revision set by tie cells, a metal-only change stage that was tried on both levels, an ECO stage on the routed tile, and a route channel in the top's west end, which widens the die by 82.56 um. `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Release 1.2 (commit be6074e, tile run tile-r5 and top run top-r21) stays buildable from its commit.
 
 ## Targets
 
