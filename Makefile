@@ -108,7 +108,7 @@ tile-gds: tile-finish
 # one openroad session a corner
 tile-views: tile-finish
 	$(STAGE) xe_tile views views/xe_tile_fast.lib $(TILE)/6_final.odb $(TILE_SDC) \
-	  $(call stage_scripts,xe_tile,views.tcl) -- env SDC_FILE=$(TILE_SDC) sh -c \
+	  $(call stage_scripts,xe_tile,views.tcl pin_antenna.tcl) -- env SDC_FILE=$(TILE_SDC) sh -c \
 	  'for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
 
 # top: the tiles stand as the views of the placed tile

@@ -175,7 +175,7 @@ tile-handoff: tile-gds tile-views
 
 top-views: top-finish
 	$(STAGE) xe_top views views/xe_top_fast.lib $(TOP)/6_final.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,views.tcl) -- env SDC_FILE=$(TOP_SDC) sh -c \
+	  $(call stage_scripts,xe_top,views.tcl pin_antenna.tcl) -- env SDC_FILE=$(TOP_SDC) sh -c \
 	  'for corner in slow typ fast; do VIEW_CORNER=$$corner $(OPENROAD) flow/scripts/views.tcl || exit 1; done'
 
 top-handoff: top-gds top-views
@@ -183,3 +183,54 @@ top-handoff: top-gds top-views
 	  env SDC_FILE=$(TOP_SDC) $(handoff_command)
 
 handoff: tile-handoff top-handoff
+
+# antenna figures on both abstracts against the final netlists
+.PHONY: check-pin-antenna check-pin-antenna-cases check-antenna-strict check-antenna-strict-cases
+
+check-pin-antenna: handoff
+	status=0; \
+	DB=$(TILE)/6_final.odb LEF=$(TILE)/handoff/xe_tile.lef $(OPENROAD) scripts/check_pin_antenna.tcl || status=1; \
+	DB=$(TOP)/6_final.odb LEF=$(TOP)/handoff/xe_top.lef INNER_LEFS=$(TILE)/handoff/xe_tile.lef \
+	  $(OPENROAD) scripts/check_pin_antenna.tcl || status=1; \
+	exit $$status
+
+# a copy of the tile's abstract with one pin's gate area changed must fail
+PIN_ANTENNA_CASES := $(BUILD_ROOT)/checks/pin-antenna-cases
+
+check-pin-antenna-cases: handoff
+	mkdir -p $(PIN_ANTENNA_CASES)
+	awk '/ANTENNAGATEAREA/ && !done { $$2 = $$2 + 0.1; done = 1 } { print }' $(TILE)/handoff/xe_tile.lef \
+	  > $(PIN_ANTENNA_CASES)/gate_area_changed.lef
+	! cmp -s $(TILE)/handoff/xe_tile.lef $(PIN_ANTENNA_CASES)/gate_area_changed.lef
+	if DB=$(TILE)/6_final.odb LEF=$(PIN_ANTENNA_CASES)/gate_area_changed.lef $(OPENROAD) scripts/check_pin_antenna.tcl \
+	  > $(PIN_ANTENNA_CASES)/gate_area_changed.log 2>&1; then \
+	  echo "gate_area_changed: passed, expected a failure"; exit 1; fi
+	echo "gate_area_changed: $$(tail -1 $(PIN_ANTENNA_CASES)/gate_area_changed.log)"
+	echo "pin antenna cases: PASS"
+
+# the kit's antenna deck in its strict form on both layouts
+STRICT_ANTENNA := $(BUILD_ROOT)/checks/antenna-strict
+STRICT_ANTENNA_CASES := $(BUILD_ROOT)/checks/antenna-strict-cases
+
+check-antenna-strict:
+	status=0; \
+	THREADS=$(THREADS) scripts/antenna_strict.sh $(TILE)/6_final.gds xe_tile $(STRICT_ANTENNA) $(TILE)/6_final.odb || status=1; \
+	THREADS=$(THREADS) scripts/antenna_strict.sh $(TOP)/6_final.gds xe_top $(STRICT_ANTENNA) $(TOP)/6_final.odb || status=1; \
+	exit $$status
+
+# the check's exit status on each case must match its folder: pass 0, fail 1
+check-antenna-strict-cases:
+	klayout -b -r tests/cases/antenna_strict/make_cases.py -rd out=$(STRICT_ANTENNA_CASES)
+	status=0; \
+	for expected in pass:0 fail:1; do \
+	  folder=$(STRICT_ANTENNA_CASES)/$${expected%:*}; \
+	  ls $$folder/*.gds > /dev/null || status=1; \
+	  for gds in $$folder/*.gds; do \
+	    name=$$(basename $$gds .gds); \
+	    verdict=$$(set -o pipefail; THREADS=1 TIMEOUT=300 scripts/antenna_strict.sh $$gds $$name $$folder/$$name | tail -1); \
+	    result=$$?; \
+	    [ $$result = $${expected#*:} ] || { verdict="$$verdict (exit $$result, expected $${expected#*:})"; status=1; }; \
+	    echo "$${expected%:*}/$$name: $$verdict"; \
+	  done; \
+	done; \
+	if [ $$status = 0 ]; then echo "strict antenna cases: PASS"; else echo "strict antenna cases: FAIL"; exit 1; fi

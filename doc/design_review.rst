@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). The route channel that release 1.3 adds to the top's west end, with the reset trunk's new first span, was reviewed before its first run (rows C1 to C6). Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). The route channel that release 1.3 adds to the top's west end, with the reset trunk's new first span, was reviewed before its first run (rows C1 to C6). A plan for a narrower pitch with the banks staggered in two rows of the strip was reviewed after release 1.3 and withdrawn before any work on it (rows O1 to O5), and its figures joined the outline's derivation in the specification. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +302,28 @@ The plan was reviewed twice against the requirements before the RTL was written,
      - minor
      - The specification, the integration notes, the README and the pin order files follow the change with the run that makes them.
      - ``make check-pin-order`` on the routed top
+   * - O1
+     - An even tile's south nets cannot cross its bank. Metal5 runs east to west, the bank's macro grid lays Metal5 straps across it and Metal1 to Metal4 are obstructed, so no vertical track crosses a bank. All 50 south nets (the result bus, ``clk``, ``rst_n``, ``tile_index`` and ``scan_en``) would detour 287 to 522 um round the bank.
+     - serious
+     - Plan withdrawn.
+     - the outline's derivation in the specification, Floorplan
+   * - O2
+     - The two bank rows meet only in a 9.6 um gap. Bank k (upper row) ends at 726.88 um and bank k+1 (lower row) starts at 622.56 um in tile k's frame, so no x is free in both rows. The gap would carry the visibility chain, the even tiles' nets, 27 bank pins for each overlap and the trunks, 158 to 287 tracks against about 30, which needs a channel of 66 to 119 um between the rows.
+     - serious
+     - Plan withdrawn, the outline stays listed.
+     - the outline's derivation in the specification, Floorplan
+   * - O3
+     - Bank 5 lies outside the die. Centred under tile 5 it reaches 56.8 um past the tile's east edge against a 20.16 um margin. Inside the die the outline is over the die area goal before any channel of O2.
+     - serious
+     - Plan withdrawn.
+     - the outline's derivation in the specification, Floorplan
+   * - O4
+     - A tile near 670 × 830 um needs 218 rows (557,239 um², over the tile's die area goal); 217 rows fit with 837 um² to spare.
+     - minor
+     - None, the plan was withdrawn.
+     - none
+   * - O5
+     - The west end above the memories would grow to about 110,000 um² of rows and stations 0 and 5 would widen, so the top would start near 36% utilization, not 41%. Of the 366 routes across the memories' top edge at most 80 would go away, so a route channel of at least 35 um would stay.
+     - minor
+     - None, the plan was withdrawn.
+     - none

@@ -237,6 +237,32 @@ Below the memories' top edge the west end's vertical routes pass only through it
 
 The die is therefore 5,163.84 × 1,058.40 um (5.47 mm²), an aspect of 4.88:1. Release 1.2's die, without the route channel, was 5,081.28 um wide (5.38 mm², 4.80:1). The 3.5:1 outline of the plan would need a die about 1,475 um tall at this width, which leaves a tile about 1,120 um tall at 36% utilization. Utilization and the row order are kept and the aspect is listed as open.
 
+Two other bank arrangements would narrow the pitch below the bank's width. Both keep the tile's area (555,489 um², release 1.3) and the west end (332.64 um), so that a tile w wide is 555,489 / w tall, and both need a larger die than the top's goal of 5,485,000 um².
+
+With the banks staggered in two rows of the strip, the even columns' banks stand in the upper row and the odd columns' in the lower one, and each station lies in the other row of its column. At any pitch p under the bank's 784.48 um, a bank and its neighbour in the other row overlap in x by 784.48 − p (104.3 um at p = 680.16 um), so no vertical passage is free in both rows. Metal5 runs east to west, and a bank's macro grid and obstructions close Metal2 and Metal4 over it. Every net between the rows must therefore run east to west in a channel between them: the visibility chain (77 to 231 bits), an even tile's 50 south nets, which must also pass round their bank, 27 bank pins for each overlap and the clock and reset trunks, 158 to 287 tracks at a crossing. At about 2.4 usable horizontal tracks per um (Metal3 and Metal5 at 0.42 um, each at half its capacity after the router's reserve and the grid's Metal5 straps) the channel is 66 to 119 um tall. Bank 5, centred under tile 5, reaches (784.48 − w) / 2 past the tile's east edge, 57.2 um at w = 670.08 um against the 20.16 um margin, so the east margin grows to about 62 um. The die is then 10.08 + 332.64 + 6w + 5 × 10.08 + 62 + 10.08 um wide and 2 × 196.56 (two bank rows on the row grid) + the channel + 555,489 / w + 26.22 um tall (margins and halo):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pitch (um)
+     - Die, channel 66 um
+     - Die, channel 119 um
+   * - 700.00
+     - 4,594.8 × 1,290.5 um, 5.93 mm², 3.56:1
+     - 4,594.8 × 1,343.5 um, 6.17 mm², 3.42:1
+   * - 680.16
+     - 4,485.7 × 1,314.3 um, 5.90 mm², 3.41:1
+     - 4,485.7 × 1,367.3 um, 6.13 mm², 3.28:1
+   * - 600.00
+     - 4,044.8 × 1,427.0 um, 5.77 mm², 2.83:1
+     - 4,044.8 × 1,480.0 um, 5.99 mm², 2.73:1
+
+Near 3.5:1 the die is 5.90 to 6.17 mm², 8 to 13% over the goal, and a narrower pitch lowers the area only as the aspect falls away from 3.5:1.
+
+With each bank built of two 512 × 32 macros (416.64 × 191.34 um each) stacked with their pin edges facing, the bank no longer sets the pitch. The pair holds 159,441 um² of macro against 150,102 um² for one 512 × 64 macro, 56,030 um² more over six banks, and needs a pin channel between the two macros for both macros' address, data and control pins, taken as 20 to 40 um. The strip grows by one macro height and the channel, to 567 to 587 um, so the die is 423.36 + 6w um wide and that strip plus 555,489 / w um tall. At w = 700 um it is 4,623.4 × 1,360 to 1,380 um (6.29 to 6.38 mm², 3.35 to 3.40:1), and at w = 750 um 4,923.4 × 1,307 to 1,327 um (6.44 to 6.54 mm², 3.71 to 3.77:1). The smallest die of this arrangement, at w = 430 um, is 5.58 mm² at 1.6:1, still over the goal. It also needs fourteen SRAMs against the plan's eight.
+
+Neither arrangement meets the die area goal at 3.5:1, so the row of banks under the tiles stays, and the aspect stays listed as open with this derivation.
+
 Tiles route Metal1 to Metal4, with supply straps on Metal4 and Metal5, and the Metal5 straps are the tile's supply pins. The top routes to Metal5, but never over a tile: a routing obstruction on Metal5 covers every tile, so that no top net can meet a tile's straps. Its grid adds Metal5 straps over its own rows and TopMetal1 straps over the whole die, joined to every tile's Metal5. Each SRAM has a macro grid placed from the shapes of its supply pins: Metal5 straps inside the bands of a bank, and TopMetal1 straps across the bands of a rotated model SRAM. TopMetal2 belongs to the chip. The 3% static drop of each rail is shared as 1.5% in the top and 1.5% in the tile.
 
 Where the top's area goes

@@ -124,7 +124,16 @@ lappend lines \
   "the clock pin of the register nearest the mean clock arrival (``-reference_pin``). That register differs between" \
   "corners, so each mode is written once for every corner. Sign-off makes the choice in its own timing session and" \
   "can name another register whose clock arrives a few picoseconds earlier or later." ""
-if {!$antenna} {
+if {$antenna} {
+  lappend lines \
+    "Every signal pin of the LEF carries the gate area of the inputs on its net (``ANTENNAGATEAREA``), the" \
+    "diffusion area of its drivers and diodes (``ANTENNADIFFAREA``), both given on the pin's layer, and the" \
+    "level's own metal and cut areas of the net on each layer (``ANTENNAPARTIALMETALAREA``," \
+    "``ANTENNAPARTIALCUTAREA``), from the final database and the kit's cell LEFs. OpenROAD's antenna checker reads" \
+    "the gate and diffusion areas only. The diffusion is credited at the pin's layer even where the driver joins the" \
+    "pin only through a higher layer inside the level, which the kit's antenna deck in its strict form judges on" \
+    "the merged layout." ""
+} else {
   lappend lines \
     "The LEF carries no antenna areas on its pins, so an antenna check of the parent does not see the gates and" \
     "diodes behind them." ""

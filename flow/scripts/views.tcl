@@ -55,5 +55,7 @@ set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  set abstract $views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $abstract
+  source $::env(FLOW_DIR)/scripts/pin_antenna.tcl
 }
