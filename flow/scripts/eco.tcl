@@ -88,6 +88,11 @@ global_route -start_incremental -allow_congestion
 # more wire capacitance at the slow corner than this extraction, so slew and
 # capacitance are repaired with a margin; at 15% five model memory pins kept
 # their slew misses (run top-r4).
+# A buffer that a round adds drives a net that has no wire until the round is
+# routed, so the round times it as a bare load. The sg13g2_buf_1 that the
+# tile's rounds added on chain outputs took 0.19 to 0.20 pF of routed wire and
+# 1.1 ns each (runs tile-r15 and tile-r16), so the rounds add drive 4 and up.
+set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
