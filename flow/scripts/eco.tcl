@@ -91,8 +91,13 @@ global_route -start_incremental -allow_congestion
 # A buffer that a round adds drives a net that has no wire until the round is
 # routed, so the round times it as a bare load. The sg13g2_buf_1 that the
 # tile's rounds added on chain outputs took 0.19 to 0.20 pF of routed wire and
-# 1.1 ns each (runs tile-r15 and tile-r16), so the rounds add drive 4 and up.
-set_dont_use {sg13g2_buf_1 sg13g2_buf_2}
+# 1.1 ns each (runs tile-r15 and tile-r16), so the rounds split loads and
+# repair setup with drive 4 and up. Without the weak buffers repair_design took
+# sg13g2_dlygate4sd3_1 instead (1.55 ns on one chain output, run tile-r17), so
+# the delay cells stay out until hold is repaired.
+set weak_cells {sg13g2_buf_1 sg13g2_buf_2}
+set delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set_dont_use [concat $weak_cells $delay_cells]
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 30 -cap_margin 15
 set_case_analysis 0 [get_ports scan_en]
@@ -151,6 +156,7 @@ if {$round == 1 && [file exists $build/reports/route_antenna_pins.txt]} {
 # left a hold miss of -0.168 ns at the fast corner between two visibility
 # output registers.
 repair_timing -setup -setup_margin 0.1
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin 0.0
 
 # Only new and resized cells move in legalizing, so that the other routes stay.
