@@ -25,8 +25,10 @@ synth_command = env VERILOG_FILES="$(call rtl_files,$(1))" VERILOG_INCLUDE_DIRS=
   CLOCK_PERIOD=$(call clock_period,$(1)) yosys -c flow/scripts/synth.tcl
 
 # The second round of an ECO repairs what the first one's new nets show once
-# routed.
-ECO_ROUNDS := 2
+# routed, and the third what the second's show. With two rounds, seeds 2 and 3
+# of the tile ended 0.037 and 0.011 ns short once finished (runs tile-r19 and
+# tile-r20), on chain outputs whose second-round changes missed once routed.
+ECO_ROUNDS := 3
 
 TILE := $(BUILD_ROOT)/xe_tile
 TOP := $(BUILD_ROOT)/xe_top
@@ -50,6 +52,7 @@ views: tile-views
 
 include verify.mk
 include eco.mk
+include handoff.mk
 
 # tile
 tile-synth:

@@ -143,7 +143,7 @@ check-power-sources:
 	  echo "power sources: PASS"; else echo "power sources: FAIL (make power-sources)"; exit 1; fi
 
 project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
-  check-pin-order check-power-sources check-spares check-revision
+  check-pin-order check-power-sources check-spares check-revision check-antenna-strict check-pin-antenna check-handoff
 
 # every level from a clean checkout to GDS, then sign-off and the own checks
 .PHONY: signoff

@@ -27,8 +27,10 @@ if {[llength $tiles] != 6} {
 }
 
 # parasitics, where the levels have them; CORNER in a file name picks that corner's file
+# The top's file comes first. Read after the tiles' files, it left the 1,030 nets
+# that cross a tile's edge without their wire inside the tile.
 set parasitics {}
-foreach {name paths} [list TILE_SPEF $tiles TOP_SPEF {{}}] {
+foreach {name paths} [list TOP_SPEF {{}} TILE_SPEF $tiles] {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     continue
   }

@@ -153,7 +153,26 @@ write_db $build/${prefix}.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/${prefix}.spef
-read_spef $build/${prefix}.spef
+# Each corner reads the wires with sign-off's capacitance, as the next round and
+# the finish stage do. Read at nominal capacitance, the tile's last round gave
+# +0.164 ns where the finished tile read -0.037 ns (run tile-r19).
+if {![info exists corner_capacitance]} {
+  set corner_capacitance {slow 1.12 fast 0.88}
+}
+set handle [open $build/${prefix}.spef]
+set nominal [read $handle]
+close $handle
+foreach {corner scale} $corner_capacitance {
+  if {![regsub -line {^\*C_UNIT 1 PF$} $nominal "*C_UNIT $scale PF" text]} {
+    error "the extraction of ${prefix} gives no capacitance unit of 1 PF"
+  }
+  set handle [open $build/${prefix}_route_$corner.spef w]
+  puts -nonewline $handle $text
+  close $handle
+  read_spef -corner $corner $build/${prefix}_route_$corner.spef
+  file delete $build/${prefix}_route_$corner.spef
+}
+unset nominal text
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/eco${round}_electrical_after.rpt
 report_checks -path_delay max -scenes slow -format full_clock_expanded -fields {slew capacitance fanout} \
   -digits 3 > $build/reports/eco${round}_setup.rpt
