@@ -28,18 +28,13 @@ corners="slow typ fast"
 # Insertion, flow: the same tree, parasitics and derates in both; the report
 # rounds to 1 ps and the figures agree within 0.5 ps.
 #
-# Flat checks: they read the tiles' parasitics before the top's, and OpenSTA
-# then leaves every net that crosses a tile edge without wire. Their paths
-# through a tile edge come out about 110 ps faster at the fast corner and the
-# tiles' clock arrivals 36 ps early at the slow corner, and their port delays
-# refer to a register chosen among all flat registers. The worst setup moves by
-# 85 ps (func, fast); internal paths and the top's registers agree within 1 ps.
-# The flat figures can take the flow's tolerances once the flat checks read the
-# top first.
+# Flat checks: the same extraction, read top first as here, but their port
+# delays refer to a register chosen among all flat registers, which moved one
+# port path by 29 ps against the hand-off SDC's choice.
 slack_flow=0.025
 insertion_flow=0.002
-slack_flat=0.1
-insertion_flat=0.05
+slack_flat=0.04
+insertion_flat=0.005
 
 failures=()
 fail() {
