@@ -230,6 +230,19 @@ foreach net [$block getNets] {
 puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved,\
   [llength $removed] removed, [llength $rerouted] nets to route again"
 
+# A round that changes nothing leaves its source as the result, and the routing
+# and splice sessions pass it by, since the router stops on an empty guide.
+set unchanged $build/6_4_eco_unchanged
+file delete $unchanged
+if {![llength $added] && ![llength $resized] && ![llength $moved] && ![llength $removed] && ![llength $rerouted]} {
+  if {$source ne "6_4_eco"} {
+    file copy -force $build/$source.odb $build/6_4_eco.odb
+  }
+  close [open $unchanged w]
+  puts "eco: round $round changed nothing"
+  exit 0
+}
+
 global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/eco${round}_congestion.rpt
 global_connect
 report_stage eco

@@ -7,6 +7,10 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set round $::env(ECO_ROUND)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "6_4_eco"}]
+if {[file exists $build/${prefix}_unchanged]} {
+  puts "eco round $round changed nothing"
+  exit 0
+}
 source $::env(FLOW_DIR)/$level/route.tcl
 
 # A metal-only change adds no cell, and an antenna diode would be one in the

@@ -1,6 +1,10 @@
 source $::env(FLOW_DIR)/scripts/load.tcl
 set round $::env(ECO_ROUND)
 set prefix [expr {[info exists ::env(ECO_PREFIX)] ? $::env(ECO_PREFIX) : "6_4_eco"}]
+if {[file exists $build/${prefix}_unchanged]} {
+  puts "eco round $round changed nothing"
+  exit 0
+}
 load_design $build/${prefix}_grt.odb
 set ::clock_tree_built 1
 read_constraints
