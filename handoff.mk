@@ -5,11 +5,11 @@ HANDOFF_CASES = $(BUILD_ROOT)/checks/handoff/cases
 .PHONY: check-handoff check-handoff-cases
 
 # the hand-off views in fresh sessions, against the flow, the flat checks and sign-off
-check-handoff:
+check-handoff: handoff
 	BUILD_ROOT=$(BUILD_ROOT) OPENROAD="$(OPENROAD)" scripts/check_handoff.sh
 
 # each spoiled copy must fail the check, and on the file that was spoiled
-check-handoff-cases:
+check-handoff-cases: handoff
 	BUILD_ROOT=$(BUILD_ROOT) tests/cases/handoff/make_cases.sh $(HANDOFF_CASES)
 	status=0; \
 	for folder in $(HANDOFF_CASES)/*/; do \
