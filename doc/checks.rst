@@ -182,7 +182,11 @@ no capacitance unit, as it did on a copy of the top's ``6_final.spef`` with that
 line removed.
 A net that crosses a tile's edge is annotated in two parts, the top's up to
 the tile's pin and the tile's beyond it, so OpenSTA counts its driver as
-partly annotated.
+partly annotated. The top's file is read first. Read after the tiles' files,
+it left the 1,030 nets that cross a tile's edge without their wire inside the
+tile, which the hand-off check showed (about 0.11 ns on a hop path at the fast
+corner and 0.036 ns on the tiles' clock arrivals at the slow corner); releases
+1.0 to 1.3 were checked with that order.
 The top's SDC is read as written, for ``func`` and ``shift`` (``MODES``) at the
 slow and fast corners (``CORNERS``), one OpenSTA session each. The SDC must
 read without a warning.
@@ -410,3 +414,75 @@ Revision cells
    * - ``revision_cell_removed``
      - bit 7's tie-high cell removed
      - revision cells
+
+Antenna figures on the abstracts
+--------------------------------
+
+The views stage writes on every signal pin of each level's abstract the gate
+area of the inputs on its net (``ANTENNAGATEAREA``), the diffusion area of its
+drivers and diodes (``ANTENNADIFFAREA``), both on the pin's layer, and the
+level's own metal and cut areas of the net on each layer
+(``ANTENNAPARTIALMETALAREA``, ``ANTENNAPARTIALCUTAREA``), with
+``flow/scripts/pin_antenna.tcl`` from the final database and the kit's LEFs.
+OpenROAD's antenna checker reads the gate and diffusion areas of an instance
+pin (the largest gate area entry of its default model) and none of the partial
+areas, so the top's antenna repair and sign-off's antenna check see the tile's
+gates and diodes but not its wiring. The partial areas serve other checkers.
+
+``scripts/check_pin_antenna.tcl`` reads a hand-off LEF and the level's final
+database, and sums for every signal pin the gate areas of the input pins and
+the diffusion areas of all pins on its net from the kit's cell and SRAM LEFs
+(and, at the top, the tile's hand-off LEF). It fails when a figure in the LEF
+differs by more than 0.0002 um² (the rounding of the LEF), when a pin has no
+partial metal area, or when a pin is missing or extra. ``make
+check-pin-antenna`` runs it on both hand-off LEFs, and ``make
+check-pin-antenna-cases`` requires it to fail on a copy of the tile's LEF with
+the first pin's gate area raised by 0.1 um², which it did.
+
+Strict antenna deck
+-------------------
+
+The kit's antenna deck takes a net as protected once any diffusion joins it on
+any layer, so a gate whose driver joins only through a higher metal passes.
+``scripts/antenna_strict.sh`` derives a stricter copy at run time into
+``build/checks/antenna-strict/``, with three substitutions: no net counts as
+diode protected, and each layer's ratio is 0 where diffusion of more than
+0.16 um² joins the gate on that layer or below and the layer's area over the
+gate area otherwise. The cumulative ratios are then held to the rule's 200 for
+metal and 20 for cuts. The script fails when the kit's deck has changed so that
+the substitutions do not all take, on a time-out (5,400 s), a crash or a
+missing report, and on any marker. Each marker is listed with its rule, place
+and cumulative ratio, and ``scripts/antenna_markers.tcl`` names the instance
+and the nearest input pin and net at that place in the final database.
+``make check-antenna-strict`` runs it on both levels' final GDS.
+
+``make check-antenna-strict-cases`` writes four small layouts with
+``tests/cases/antenna_strict/make_cases.py``: a gate of 0.065 um² on 40 um² of
+Metal2 with no diffusion, and with 1 um² of n diffusion joined on Metal1, on
+Metal3, and not at all but with a short Metal2 line. The kit's deck passes the
+diode on Metal3. The strict check must pass the diode on Metal1 and the short
+line and fail the other two, which it did.
+
+Hand-off views
+--------------
+
+``make check-handoff`` runs ``scripts/check_handoff.sh``, which reads only
+what ``make handoff`` wrote, one fresh session each. OpenSTA times each level
+at each corner (slow, typical, fast) and mode from the level's hand-off
+netlist, SPEF and SDC of that corner and mode, the kit's Liberty and, at the
+top, the tile's hand-off Liberty, and times both levels flat with the tile's
+hand-off netlist and SPEF in each copy. It reports setup and hold slack and the
+``clk`` insertion at the register clock pins, and fails on a failed or timed-out
+session, an SDC that reads with a warning, negative slack, or a difference
+over its tolerance from the flow's final reports (0.025 ns of slack, which
+covers the register that the port delays refer to, and 0.002 ns of insertion)
+or from the flat checks (0.04 ns and 0.005 ns). The differences from
+sign-off's own figures, which come from sign-off's own extraction, are printed
+and not judged. OpenROAD reads each hand-off LEF with the kit's technology LEF
+and checks its size and every signal pin's layer and centre against the pin
+order tables of the hand-off and of ``doc/pins/``, and KLayout checks each
+GDS's single top cell, its boundary against the die, and the cells that it
+references. The summary goes to ``build/checks/handoff/summary.txt``.
+``make check-handoff-cases`` requires the check to fail on a copy of the tile's
+slow SPEF with ``*C_UNIT 1 PF`` and on a copy of the top's LEF with the pin
+``hwrite`` moved by 4.8 um, which it did.

@@ -136,8 +136,9 @@ What the block leaves unchecked
 
 - The SRAMs are the kit's macros. Sign-off's DRC and LVS treat them as black boxes, and their layout in the kit has empty bit-cell arrays.
 - Sign-off's DRC does not check density. The block has no fill of its own beyond filler cells.
-- The kit's antenna deck counts a driver that only a higher metal joins. The stricter copy of the deck that would catch antennas at the tiles' pins in the top was not run.
-- The hand-off SPEF files carry sign-off's wire capacitance at each corner, but they come from the flow's own extraction, not sign-off's (see *Hand-off views*).
+- The kit's antenna deck counts a driver that only a higher metal joins. The project runs a stricter copy of it on both levels' final GDS (``make check-antenna-strict``, see the design checks), and the release record gives its result.
+- Both LEFs carry antenna figures on every signal pin, with the gate and diffusion areas on the pin's layer and the level's own metal and cut areas on each layer. OpenROAD's antenna checker reads only the gate and diffusion areas, and credits the diffusion at the pin's layer even where the driver joins the pin through a higher layer inside the block. A parent that routes long wires into these pins should check its merged layout with a deck that sees the block's wiring.
+- The hand-off SPEF files carry sign-off's wire capacitance at each corner, but they come from the flow's own extraction, not sign-off's (see *Hand-off views*). ``make check-handoff`` times the hand-off files alone at every corner and mode and compares them with the flow's reports and the flat checks; its differences from sign-off's own figures are in the release record.
 - ``signoff/pending`` lists the targets of the plan that stay open, with their figures: the outline's aspect and the top's starting utilization. None of them is a sign-off check.
 
 Hand-off views

@@ -353,12 +353,12 @@ Detailed routing of the top starts only from global routes without overflow. Wit
 
 The repairs on the global routes (slew and capacitance, the taps' second padding, setup with a margin of 0.5 ns and hold with a margin of 0.1 ns) time the slow corner with 12% more wire capacitance than nominal and the fast corner with 12% less, which are sign-off's extraction corners, and give vias the kit's resistance. The setup margin covers the register file's read paths, which run the height of the west end. The repairs' incremental routes can leave a few edges over, so the stage ends with a second complete route of the repaired design, which must again end without overflow.
 
-After detailed routing, each antenna round adds diodes and routes the changed nets again, up to five rounds in either level. A pin that breaks the rule in two rounds running gets an ``sg13g2_buf_8`` beside it, whose input has 3.2 times the gate area of a flop's scan input, and the buffer takes the long wire. In run top-r32 the scan input of ``u_input.chain_valid`` hung on 520 um of Metal2 of ``host_word[0]`` down the route channel, and the router joined the net's diodes on Metal3, so three rounds of diodes and two of routing the net anew left the same violation (ratio 460 against 200).
+After detailed routing, each antenna round adds diodes and routes the changed nets again, up to five rounds in either level. A pin that breaks the rule in two rounds running gets an ``sg13g2_buf_8`` beside it, whose input has 3.2 times the gate area of a flop's scan input, and the buffer takes the long wire. In run top-r32 the scan input of ``u_input.chain_valid`` hung on 520 um of Metal2 of ``host_word[0]`` down the route channel, and the router joined the net's diodes on Metal3, so three rounds of diodes and two of routing the net anew left the same violation (ratio 460 against 200). The router's check leaves out the wiring inside an SRAM behind its input, which the SRAM's LEF gives as the pin's cumulative ratio inside the macro (``ANTENNAMAXAREACAR``, 9.8 at a data input and up to 21.1 at the clock), and the strict antenna deck found a data input of model memory A at 204.5 in release 1.3's top. The route stage therefore checks the net of every SRAM input against 200 less that pin's own ratio and gives a pin over it the same buffer.
 
 Repairs on the routed levels
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The routed database of each level is repaired by an ECO stage before fill and GDS. The tile took the stage in release 1.3, after repairs to margins after its tree left it from -0.071 to +0.093 ns at sign-off's capacitance from run to run (runs tile-r7 to tile-r10). The SRAM slew limit below concerns the top only. The stage extracts the routed wires and reads them at each corner with sign-off's capacitance, 1.12 times nominal at the slow corner and 0.88 times at the fast corner. It repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair) and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns, 20% under the SRAMs' limit of 0.595 ns. It then repairs setup with a margin of 0.1 ns and hold with none, so that only misses that routing left are mended. At nominal capacitance the flow had read +0.071 ns on the register file's read path where sign-off read -0.510 ns (run top-r18), and run top-r14 left a hold miss of -0.168 ns at the fast corner that the stage did not repair. Only new and resized cells move.
+The routed database of each level is repaired by an ECO stage before fill and GDS. The tile took the stage in release 1.3, after repairs to margins after its tree left it from -0.071 to +0.093 ns at sign-off's capacitance from run to run (runs tile-r7 to tile-r10). The SRAM slew limit below concerns the top only. The stage extracts the routed wires and reads them at each corner with sign-off's capacitance, 1.12 times nominal at the slow corner and 0.88 times at the fast corner. It repairs slew and capacitance with margins of 30% and 15% (the scan enable too, whose ``func`` case is lifted for the repair) and places a ``sg13g2_buf_2`` beside every SRAM input whose slew still exceeds 0.48 ns, 20% under the SRAMs' limit of 0.595 ns. It then repairs setup with a margin of 0.1 ns and hold with none, so that only misses that routing left are mended. The buffers that a round adds drive nets that have no wire until the round is routed, so the round times them as bare loads. Load splitting and setup repair therefore use buffers of drive 4 and up (``sg13g2_buf_1``, ``sg13g2_buf_2`` and the delay cells are left out until hold is repaired): on the chain outputs, which run across the tile past their lane loads, an ``sg13g2_buf_1`` from a round took 0.13 to 0.20 pF once routed and about 1.1 ns, and seeds 2 and 3 of the tile ended 0.79 and 0.51 ns short at sign-off (runs tile-r15 and tile-r16). The stage runs three rounds, each routed and extracted before the next, and a round that changes nothing leaves its source as the result. The report after each round's routing reads sign-off's capacitance too; at nominal capacitance it had shown +0.164 ns where the finished tile read −0.037 ns (run tile-r19). At nominal capacitance the flow had read +0.071 ns on the register file's read path where sign-off read -0.510 ns (run top-r18), and run top-r14 left a hold miss of -0.168 ns at the fast corner that the stage did not repair. Only new and resized cells move.
 
 Their nets are routed in a scratch design read from DEF, in which every other net is held as special wiring that the router cannot move, so that the clock trunk and every other kept wire stay as they are. A net with Metal1 or Metal2 wiring within 2 um of a new or resized cell is routed again as well, because its wires can cover the new pins. Antenna diodes are added in the same design, and the routed nets' wires and the diodes are then copied into the database. The stage runs twice, because the buffers that the first round adds show their own slew only once they are routed.
 
