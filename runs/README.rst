@@ -421,6 +421,87 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0
      - 0
      - 480,170
+   * - tile-r15
+     - xe_tile
+     - GDS at seed 2 with release 1.3's flow; sign-off timing only
+     - −0.792 (sign-off)
+     - −1.205 (sign-off)
+     - +0.094 (sign-off)
+     - 0
+     - not run
+     - 412,970
+   * - tile-r16
+     - xe_tile
+     - GDS at seed 3 with release 1.3's flow; sign-off timing only
+     - −0.513 (sign-off)
+     - −0.754 (sign-off)
+     - +0.087 (sign-off)
+     - 0
+     - not run
+     - 411,878
+   * - tile-r17
+     - xe_tile
+     - seed 1, ECO without sg13g2_buf_1 and sg13g2_buf_2 (stopped in round 2)
+     - −0.762 (round 2 start)
+     - −2.760
+     - +0.063
+     - 0
+     - not run
+     - 412,694
+   * - tile-r18 to tile-r20
+     - xe_tile
+     - seeds 1 to 3, ECO with drive 4 and up, two rounds (not kept)
+     - +0.143, −0.037, −0.011
+     - 0, −0.037, −0.011
+     - +0.062, +0.076, +0.075
+     - 0
+     - not run
+     - 412,691 to 411,878
+   * - tile-r21
+     - xe_tile
+     - seed 1, ECO with drive 4 and up in three rounds; SIGNOFF PASS (28 checks), release 1.4
+     - +0.246 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 412,691
+   * - tile-r22
+     - xe_tile
+     - seed 2, as tile-r21; SIGNOFF PASS (29 checks)
+     - +0.119 (sign-off)
+     - 0 (sign-off)
+     - +0.095 (sign-off)
+     - 0
+     - 0
+     - 413,101
+   * - tile-r23
+     - xe_tile
+     - seed 3, as tile-r21; SIGNOFF PASS (29 checks)
+     - +0.066 (sign-off)
+     - 0 (sign-off)
+     - +0.085 (sign-off)
+     - 0
+     - 0
+     - 411,989
+   * - top-r34
+     - xe_top
+     - on the tile with antenna figures; stopped in routing (an antenna margin from the SRAMs' partial areas that went negative) and twice in placement when the tile changed (not kept)
+     - not reached
+     -
+     -
+     - 0
+     - not run
+     -
+   * - top-r35
+     - xe_top
+     - placed again on tile-r21's views; GDS, ECO in three rounds (the third changed nothing); SIGNOFF PASS (30 checks), release 1.4
+     - +0.360 (sign-off)
+     - 0 (sign-off)
+     - +0.040 (sign-off)
+     - 0
+     - 0
+     - 479,076
 
 Records
 -------
@@ -448,6 +529,8 @@ Records
 - ``top_r22.rst``: runs top-r22 to top-r31, the top with spare clusters, the west end's clock and global routes, none routed.
 - ``top_r32.rst``: runs top-r32 and top-r33, the route channel in the top's west end and the antenna buffer of the ECO stage.
 - ``metal_trials.rst``: the trials of the metal-only change stage on both levels.
-- ``xe_top_routed.png``: the routed top (run top-r33).
+- ``tile_seeds.rst``: runs tile-r15 to tile-r23, the tile at seeds 1 to 3 and the ECO stage's buffers and rounds.
+- ``release_1_4.rst``: the sign-off runs, project checks and hand-off of release 1.4, run top-r35 among them.
+- ``xe_top_routed.png``: the routed top (run top-r35).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
-- ``xe_tile_routed.png``: the routed tile (made by ``make tile-finish``).
+- ``xe_tile_routed.png``: the routed tile (run tile-r21, made by ``make tile-finish`` and scaled to 700 pixels).
