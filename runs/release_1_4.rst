@@ -6,6 +6,8 @@ Release 1.4 is built from tile run tile-r21 and top run top-r35. Both levels are
 - The route stage checks the net of every SRAM input against the kit's ratio of 200 less the SRAM's own ratio behind that pin (``ANTENNAMAXAREACAR``), which OpenROAD's checker leaves out, and lists a pin over it for the ECO stage's buffer. In release 1.3's top the strict deck found one such net at 204.5 (``net6906`` at ``A_DIN[61]`` of model memory A), and the new check lists exactly that net on release 1.3's routed top. On release 1.4's top it listed none.
 - The ECO stage adds only buffers of drive 4 and up in load splitting and setup repair, keeps the delay cells for hold repair, reads sign-off's capacitance after each round's routing, and runs three rounds. This closed the tile at seeds 1 to 3, which release 1.3's flow missed by 0.79 and 0.51 ns at seeds 2 and 3 (``tile_seeds.rst``).
 
+With the tile's figures, the top's antenna check after global routing flagged three inputs of tile 0 on the model bus (``in_model_baseline[3]`` and ``[5]`` at ratios up to 140 on Metal3, ``in_model_data[11]``), which release 1.3 passed unseen, and the first check after detailed routing found 48 nets against one in release 1.3. The route stage's two diode rounds (69 and 3 diodes) cleared them, and the final top holds 536 antenna diodes (545 in release 1.3). No cell lies in a channel between tiles (``make check-channels``).
+
 The tile's new abstract changed the top's timing-driven placement, so the top was placed again on its unchanged floorplan and met release 1.3's gates: no overflow in global routing, and 0.428 ns of flop skew on the global routes against the gate of 0.55 ns. The testbench and ``tb/`` are release 1.3's, and ``ID`` reads 0x58450001.
 
 How it was built
