@@ -32,6 +32,11 @@ The main line's sign-off runs, with ``--record``, gave::
     SIGNOFF PASS xe_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
     SIGNOFF PASS xe_top: 30 passed; not applicable: frozen, rebuilt, faults, record
 
+The two release runs, which fail on any open item, then compared the record as well and passed::
+
+    SIGNOFF PASS xe_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
