@@ -22,7 +22,7 @@ The main line's build ran the flow of both levels, sign-off with ``--record`` on
     signoff run signoff/xe_tile.toml -j 3 --release --out build/signoff-release/xe_tile
     signoff run signoff/xe_top.toml -j 3 --release --out build/signoff-release/xe_top
 
-A fresh clone of the release commit, whose empty build folder was the only thing added, then ran ``make signoff`` with the defaults of the Makefile (8 threads, seed 1). Its databases are byte for byte the main line's: ``6_3_route.odb`` and ``6_final.def`` of both levels and the tile's timing views and abstract are equal, and the GDS files differ only in the dates of their library and structure records.
+A fresh clone of commit a6c6c78, whose empty build folder was the only thing added, ran ``make signoff`` with the defaults of the Makefile (8 threads, seed 1). While it built, it was fast-forwarded to commit 90c52a7, which added the hand-off check's dependency on the hand-off views and the recorded figures of both levels in ``runs/signoff.csv``, none of them an input of the flow. It exited 0 after 176 minutes, with other runs beside it, and gave SIGNOFF PASS for ``xe_tile`` (29 checks) and ``xe_top`` (31 checks) and a pass of every project check, the strict antenna deck (no marker on either GDS), the antenna figures of both hand-off LEFs and the hand-off check among them. Its databases are byte for byte the main line's: ``6_3_route.odb`` and ``6_final.def`` of both levels and the tile's timing views and abstract are equal, and the GDS files differ only in the dates of their library and structure records.
 
 Sign-off
 --------

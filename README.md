@@ -4,7 +4,7 @@ Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG
 
 ![xe_top after routing (run top-r35)](runs/xe_top_routed.png)
 
-Release 1.4 of the block comes from tile run tile-r21 and top run top-r35 (runs/release_1_4.rst). Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.3 the abstracts and hand-off LEFs of both levels carry antenna figures on every signal pin, so the top's antenna repair and sign-off see the tile's gates, the kit's antenna deck in a strict form runs on both levels' GDS and finds nothing, the hand-off views are read back and timed on their own, and the tile's ECO stage adds only buffers of drive 4 and up in three rounds, which closed the tile at seeds 1 to 3 (runs/tile_seeds.rst). The function, the floorplans, the clock structure and the testbench are release 1.3's, and `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Releases 1.3 (commit e2ddbfa, tile run tile-r10 and top run top-r33) and 1.2 (commit be6074e) stay buildable from their commits.
+Release 1.4 of the block comes from tile run tile-r21 and top run top-r35, which `make signoff` rebuilt from a clean checkout of commit a6c6c78 and signed off after a fast-forward to commit 90c52a7 that changed no input of the flow (runs/release_1_4.rst). Later commits change only documents and run records. Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.3 the abstracts and hand-off LEFs of both levels carry antenna figures on every signal pin, so the top's antenna repair and sign-off see the tile's gates, the kit's antenna deck in a strict form runs on both levels' GDS and finds nothing, the hand-off views are read back and timed on their own, and the tile's ECO stage adds only buffers of drive 4 and up in three rounds, which closed the tile at seeds 1 to 3 (runs/tile_seeds.rst). The function, the floorplans, the clock structure and the testbench are release 1.3's, and `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Releases 1.3 (commit e2ddbfa, tile run tile-r10 and top run top-r33) and 1.2 (commit be6074e) stay buildable from their commits.
 
 ## Targets
 
@@ -51,7 +51,7 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make route`, `make gds`, `make views` | the back end of the tile, and its views for the top |
 | `make tile-eco`, `make top-eco` | the ECO stage of each level: repairs on the routed database against extracted parasitics, in three rounds, routing only the nets that they change |
 | `make top-gds` | the top to GDS, its ECO stage included |
-| `make signoff` | every level to GDS, both sign-off runs and the project's own checks (86 to 110 minutes from a clean checkout on 8 threads; outside CI) |
+| `make signoff` | every level to GDS, both sign-off runs and the project's own checks (110 to 176 minutes from a clean checkout on 8 threads, by the machine's load; outside CI) |
 | `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables, the IR feed points, the spare reach, the revision cells, the strict antenna deck, the antenna figures of the hand-off LEFs and the hand-off views |
 | `make check-spares`, `make check-revision`, `make check-spares-cases` | the spare reach of both levels and the top's revision cells on the final databases, and both checks on spoiled copies, each of which must fail |
 | `make trial-tile`, `make trial-top` | the metal-only change stage on a copy of a level's final database, with the trial patch and scratch RTL under `eco/`, in `build/trial_tile/` or `build/trial_top/` |
