@@ -156,4 +156,4 @@ The hand-off timing is the more pessimistic in hold at every corner (the top's f
 Not run or not checked
 ----------------------
 
-The SRAMs are black boxes in DRC and LVS, and DRC does not check density. OpenROAD's antenna checker reads the tile's gate and diffusion areas but not its wiring (the partial areas). The top was built at seed 1 only, and the tile at seeds 1 to 3. ``make check-floorplan``, ``check-topmetal2-cases`` and ``check-spares-cases``, which this release did not change, were not run again. ``make ci`` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 745 s. The strict antenna deck's cases and the pin antenna cases ran on the main line's build only.
+The SRAMs are black boxes in DRC and LVS, and DRC does not check density. OpenROAD's antenna checker reads the tile's gate and diffusion areas but not its wiring (the partial areas). The top was built at seed 1 only, and the tile at seeds 1 to 3. ``make check-floorplan``, ``check-topmetal2-cases`` and ``check-spares-cases`` ran on the main line's build only, and passed. ``make ci`` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 745 s. The strict antenna deck's cases and the pin antenna cases ran on the main line's build only.

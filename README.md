@@ -34,7 +34,7 @@ Release 1.4 of the block comes from tile run tile-r21 and top run top-r35, which
 - OpenROAD's antenna checker reads the gate and diffusion areas of the tile's pins but not the tile's own wiring behind them, and credits a tile driver's diffusion at the pin's layer. Only the strict deck on the merged GDS sees both.
 - The hand-off SPEF files come from the flow's extraction, not sign-off's. `make check-handoff` reports the differences from sign-off's figures without judging them.
 - The tile was built at seeds 1 to 3 only, and the top at seed 1 only.
-- `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases`, which this release did not change, were not run again. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 745 s.
+- `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 745 s.
 
 ## Use
 
