@@ -40,8 +40,8 @@ The plan was reviewed twice against the requirements before the RTL was written,
    * - R6
      - A short or long burst reaches the lanes. A 10-sample burst is seen only when the early ``ant_burst`` arrives, after its samples have gone, and a long burst drops channels that are then never dumped, so the next emit carries 2N − 1 bursts.
      - serious
-     - ``abort`` flag on the chain. Lanes discard partial bursts and emit only after 16 samples, and a resynchronization starts a new integration with ``emit`` clear.
-     - malformed run with short, long and misordered bursts
+     - ``abort`` flag on the chain. Lanes discard partial bursts and emit only after 16 samples. A resynchronization starts a new integration, whose first sweep emits only the words that still hold a whole integration.
+     - malformed run with short, long and misordered bursts, and with framing errors in first sweeps (at channel 40, inside the channel-0 burst, on a channel-0 burst start, and twice before a resynchronized sweep completes)
    * - R7
      - The first AHB transfer after ``frst_n`` is lost. A two-flop release keeps the slave in reset for two cycles in which the master already runs.
      - serious

@@ -45,7 +45,9 @@ Integrations
 
 An integration starts at a sweep start that carries ``ant_epoch``, at every resynchronization, and at the sweep start that follows the last sweep of the running integration. A down-counter is loaded with ``INT_SWEEPS`` − 1 at every integration start and counts sweep starts. The integration ends when a sweep start finds it at 0, or earlier at an epoch or a resynchronization. A write to ``INT_SWEEPS`` therefore takes effect at the next integration start.
 
-An integration is whole if no framing error occurs after its first sample and before the sweep start that ends it. Every sample of an integration's first sweep carries ``dump``. It also carries ``emit`` if the integration that it ends was whole. An integration cut short by an epoch is whole and is emitted. A resynchronization always starts an integration with ``emit`` clear, because the integration that it ends was broken by a framing error or a reset. An epoch in the wrong place sets ``INPUT_ERROR`` but is not a framing error and breaks nothing. After a compute reset the first integration starts at a resynchronization, so it is written with ``emit`` clear and the stream stays silent until the second. At every integration start ``INT_LAST`` takes the number of sweep starts of the integration that ended, which is 0 at the first start after a reset.
+An integration is whole if no framing error occurs after its first sample and before the sweep start that ends it. Every sample of an integration's first sweep carries ``dump``, and that sweep replaces the bank words in channel order. A sample also carries ``emit`` if the words of its channel hold a whole integration, so every word is emitted once if the integration that it held was whole. An integration that ends at a sweep start other than a resynchronization is whole, including one cut short by an epoch, and every burst of the next first sweep carries ``emit``. An epoch in the wrong place sets ``INPUT_ERROR`` but is not a framing error and breaks nothing.
+
+A framing error in an integration's first sweep leaves the words of the channels below the broken burst with the broken integration, and the words from the broken burst's channel upward with the integration before it. The stage therefore keeps the lowest channel whose words hold a whole integration. It is 0 at an integration start that is not a resynchronization, 64 (no channel) after a compute reset and when a first sweep completes, and raised to the broken burst's channel by a framing error in a first sweep (to 64 if the error falls after channel 63 has completed). In the first sweep after a resynchronization a burst carries ``emit`` if its channel is at or above that channel. After a compute reset the banks hold no integration, so the first integration, which starts at a resynchronization, is written with ``emit`` clear and the stream stays silent until the second. At every integration start ``INT_LAST`` takes the number of sweep starts of the integration that ended, which is 0 at the first start after a reset.
 
 Commit
 ~~~~~~

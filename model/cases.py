@@ -371,6 +371,42 @@ def malformed():
     case.read(0x008, 0x0)
     case.sweep(tone, gaps=0.02)
     case.read(0x008, 0x0)
+
+    # Framing errors in first sweeps, one sample a cycle. The words from the
+    # broken burst's channel upward still hold the last whole integration.
+    def offending(channel, burst=False, sample=0):
+        case.cycle(burst, False, channel, tone(channel, sample))
+
+    # fourth sample of channel 40 carries channel 41
+    case.sweep(tone)
+    case.sweep(tone, stop=(40, 3))
+    offending(41, sample=3)
+    case.sweep(tone)
+    case.read(0x008, 0x4)
+    case.write(0x008, 0x4)
+    case.sweep(tone)
+
+    # sixth sample of the channel-0 burst carries channel 1
+    case.sweep(tone, stop=(0, 5))
+    offending(1, sample=5)
+    case.sweep(tone)
+    case.sweep(tone)
+
+    # the offending sample starts a channel-0 burst
+    case.sweep(tone, stop=(20, 7))
+    case.sweep(tone)
+    case.sweep(tone)
+
+    # a second error in the resynchronized sweep, below the first one's channel
+    case.sweep(tone, stop=(50, 2))
+    offending(49, sample=2)
+    case.sweep(tone, stop=(30, 9))
+    offending(31, burst=True, sample=9)
+    case.sweep(tone)
+    case.sweep(tone)
+    case.read(0x008, 0x4)
+    case.write(0x008, 0x4)
+    case.read(0x008, 0x0)
     return case
 
 

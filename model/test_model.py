@@ -134,11 +134,60 @@ class Stage(unittest.TestCase):
         self.assertTrue(model.status() & 4)
         self.assertEqual(len(model.visibilities), 36)
 
-        # resync starts an integration with emit clear, the next one emits
+        # channels 1 to 63 still hold the whole integration before the break
         sweep(model)
-        self.assertEqual(len(model.visibilities), 36)
+        self.assertEqual(len(model.visibilities), 36 * 64)
+        self.assertEqual({v[1] for v in model.visibilities[36:]}, set(range(1, 64)))
         sweep(model)
-        self.assertEqual(len(model.visibilities), 36 + 36 * 64)
+        self.assertEqual(len(model.visibilities), 2 * 36 * 64)
+
+    def test_break_at_channel_40_of_first_sweep(self):
+        model = XeModel(8)
+        sweep(model)
+        sweep(model)
+        model.visibilities.clear()
+        sweep(model, channels=40)
+        burst(model, 40, [1] * 3)
+        model.antenna(True, False, False, 41, 1)
+        self.assertEqual(len(model.visibilities), 36 * 40)
+        sweep(model)
+        self.assertEqual([v[1] for v in model.visibilities[36 * 40:]],
+                         [c for c in range(40, 64) for _ in range(36)])
+
+    def test_break_inside_channel_0_burst(self):
+        model = XeModel(8)
+        sweep(model)
+        sweep(model)
+        model.visibilities.clear()
+        burst(model, 0, [1] * 5)
+        model.antenna(True, False, False, 1, 1)
+        sweep(model)
+        self.assertEqual(len(model.visibilities), 36 * 64)
+
+    def test_second_break_before_the_first(self):
+        model = XeModel(8)
+        sweep(model)
+        sweep(model)
+        model.visibilities.clear()
+        sweep(model, channels=40)
+        burst(model, 40, [1] * 3)
+        model.antenna(True, False, False, 41, 1)
+        self.assertEqual(len(model.visibilities), 36 * 40)
+        sweep(model, channels=20)
+        burst(model, 20, [1] * 2)
+        model.antenna(True, True, False, 21, 1)
+        sweep(model)
+        self.assertEqual([v[1] for v in model.visibilities[36 * 40:]],
+                         [c for c in range(40, 64) for _ in range(36)])
+
+    def test_break_after_a_completed_first_sweep(self):
+        model = XeModel(8)
+        model.write(0x00C, 3)
+        sweep(model)
+        sweep(model)
+        burst(model, 5, [1] * 4)
+        sweep(model)
+        self.assertEqual(len(model.visibilities), 0)
 
     def test_offending_sweep_start_commits(self):
         model = XeModel(8)
@@ -161,7 +210,7 @@ class Stage(unittest.TestCase):
         model.antenna(True, True, False, 0, 0)
         model.antenna(True, False, True, 0, 0)
         self.assertEqual(model.status(), 6)
-        self.assertTrue(model.whole)
+        self.assertNotIn(model.integration, model.broken)
 
     def test_abort_keeps_sweep_update(self):
         model = XeModel(8)

@@ -149,11 +149,13 @@ class XeModel:
         self.channel = 0
         self.down = 0
         self.sweeps = 0
-        self.whole = False
+        self.integration = 0
+        self.broken = set()
         self.dump = False
-        self.emit = False
         self.burst = None
         self.banks = {}
+        # the integration whose first sweep last wrote each channel's words
+        self.held = {}
 
         self.last_event = -SETTLE_CYCLES
         self.last_emit = -RESET_GUARD_CYCLES
@@ -204,7 +206,7 @@ class XeModel:
 
     def _framing_error(self):
         self.input_error = True
-        self.whole = False
+        self.broken.add(self.integration)
         self.in_step = False
         self.burst = None
         self.last_event = self.cycle
@@ -243,15 +245,13 @@ class XeModel:
         if epoch or resync or self.down == 0:
             if self.pending_int_sweeps is not None:
                 raise ModelError("integration start with an INT_SWEEPS write queued")
-            self.emit = self.whole and not resync
+            self.integration += 1
             self.dump = True
-            self.whole = True
             self.int_last = self.sweeps
             self.sweeps = 1
             self.down = self.int_sweeps - 1
         else:
             self.dump = False
-            self.emit = False
             self.down -= 1
             self.sweeps += 1
 
@@ -270,11 +270,16 @@ class XeModel:
         self.burst = {
             "channel": channel,
             "dump": self.dump,
-            "emit": self.emit,
+            "emit": self._whole_held(channel),
             "rows": [self.rotation[p] for p in indices],
             "real": [0] * len(BASELINES),
             "imag": [0] * len(BASELINES),
         }
+
+    def _whole_held(self, channel):
+        if not self.dump or channel not in self.held:
+            return False
+        return self.held[channel] not in self.broken
 
     def _accumulate(self, data):
         burst = self.burst
@@ -307,6 +312,7 @@ class XeModel:
                     self.visibilities.append((lane, channel, old[0], old[1]))
                     self.last_emit = self.cycle
                 self.banks[key] = (real & MASK32, imag & MASK32)
+                self.held[channel] = self.integration
             else:
                 if old is None:
                     raise ModelError("accumulation into an undefined bank word")

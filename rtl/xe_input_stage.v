@@ -88,7 +88,6 @@ module xe_input_stage (
     reg [17:0] sweeps_left;
     reg [17:0] sweep_count;
     reg        dump;
-    reg        emit;
 
     wire integration_start = sweep_start && (resync || sample_epoch || sweeps_left == 18'd0);
     wire sweep_clk;
@@ -106,25 +105,51 @@ module xe_input_stage (
             sweeps_left <= 18'd0;
             sweep_count <= 18'd0;
             dump        <= 1'b0;
-            emit        <= 1'b0;
         end else if (integration_start) begin
             sweeps_left <= int_sweeps - 18'd1;
             sweep_count <= 18'd1;
             dump        <= 1'b1;
-            emit        <= !resync;
         end else begin
             sweeps_left <= sweeps_left - 18'd1;
             sweep_count <= sweep_count + 18'd1;
             dump        <= 1'b0;
-            emit        <= 1'b0;
         end
     end
 
     assign int_last_load = integration_start;
     assign int_last_value = sweep_count;
 
+    // lowest channel whose bank words hold the last whole integration, 64 for none
+    // a framing error in a first sweep leaves the words from the broken burst's
+    // channel upward with the integration before it, so those still emit
+    reg  [6:0] whole_from;
+
+    wire       first_sweep_done = expected_channel == 6'd0 && sample_number == 4'd0;
+    wire [6:0] broken_channel = {first_sweep_done, expected_channel};
+    wire [6:0] whole_from_raised = (broken_channel > whole_from) ? broken_channel : whole_from;
+
+    reg  [6:0] whole_from_next;
+
+    always @(*) begin
+        if (integration_start && !resync)
+            whole_from_next = 7'd0;
+        else if (sweep_start && !integration_start)
+            whole_from_next = 7'd64;
+        else if (mismatch && dump)
+            whole_from_next = whole_from_raised;
+        else
+            whole_from_next = whole_from;
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            whole_from <= 7'd64;
+        else
+            whole_from <= whole_from_next;
+    end
+
     wire dump_now = integration_start || (dump && !sweep_start);
-    wire emit_now = integration_start ? !resync : (emit && !sweep_start);
+    wire emit_now = dump_now && {1'b0, sample_channel} >= whole_from_next;
 
     // commit
     assign commit = sweep_start && sample_epoch && armed && !arm;
