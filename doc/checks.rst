@@ -49,8 +49,9 @@ asserted together and each is released after its minimum length (8 ``clk``
 cycles for ``rst_n``, 4 ``fclk`` cycles for ``frst_n``). ``frst_n`` is released
 just after an ``fclk`` edge, as the fabric would. After the release
 ``ant_valid`` is 0 and the AHB inputs are idle, while the data inputs stay
-unknown. The testbench then reads ``ID``, ``STATUS`` and ``INT_SWEEPS`` and
-runs 400 ``clk`` cycles.
+unknown. The testbench reads ``ID``, ``STATUS`` and ``INT_SWEEPS`` 40 ``clk``
+cycles after both releases, later than the compute domain's 57 ns refusal
+after ``rst_n`` rises, and then runs 400 ``clk`` cycles.
 
 .. list-table::
    :header-rows: 1

@@ -213,7 +213,7 @@ Clocks and resets
 
 ``clk`` enters on the west edge. The channelizer and the readout must clock their interface registers with the same insertion as this block (at most 4.6 ns from the ``clk`` port to any flop), because the port budgets count from the mean clock arrival at the port registers. ``fclk`` enters on the north edge and is asynchronous to ``clk``.
 
-``rst_n`` may be asserted at any time and must stay low for at least 8 ``clk`` cycles at 117.5 MHz with ``fclk`` at 75 MHz. With a slower ``fclk`` it must cover four ``fclk`` periods and one ``clk`` period. ``frst_n`` must be released on a rising ``fclk`` edge and stay low for at least 4 ``fclk`` cycles. After a compute reset the host must write all 36 baselines of the model window before it sets ``ARM``.
+``rst_n`` may be asserted at any time and must stay low for at least four ``fclk`` periods and one ``clk`` period, rounded up to whole ``clk`` cycles, which is 8 ``clk`` cycles at 117.5 MHz with ``fclk`` at 75 MHz. ``frst_n`` must be released on a rising ``fclk`` edge and stay low for at least six ``clk`` periods, rounded up to whole ``fclk`` cycles, which is 4 ``fclk`` cycles at the rated clocks. After a compute reset the host must write all 36 baselines of the model window before it sets ``ARM``.
 
 Host programming
 ----------------

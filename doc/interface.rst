@@ -180,13 +180,13 @@ Outcomes where requests meet
    * - Write of 1 to ``INPUT_ERROR`` in the cycle in which the input stage finds an error
      - The bit stays set. The new error wins.
    * - ``rst_n`` asserted with no transfer to the compute domain under way
-     - Transfers to compute registers and the model window get ERROR until the compute domain has left reset and the bridge has shown its handshake idle. ``ID`` still reads OKAY.
+     - Transfers to compute registers and the model window get ERROR until the fabric side has seen the compute domain leave reset and the bridge has shown its handshake idle, at most 2 T_c + 3 T_f after ``rst_n`` rises (57 ns at the rated clocks). ``ID`` still reads OKAY.
    * - ``rst_n`` asserted while a transfer waits
      - OKAY with the compute side's data if the fabric side's synchronizer captured the acknowledge before it saw the reset. Otherwise ERROR, and a write may or may not have taken effect.
    * - ``frst_n`` asserted while a transfer waits
-     - The transfer is dropped. A write that the compute side had already taken completes there. The slave accepts the address phase in the first ``fclk`` cycle after ``frst_n`` rises, and holds ``hreadyout`` low until the compute side has shown its handshake idle.
+     - The transfer is dropped. A write that the compute side had already taken completes there. The slave accepts the address phase in the first ``fclk`` cycle after ``frst_n`` rises, and holds a transfer to the compute domain (``hreadyout`` low) until the compute side has shown its handshake idle.
    * - ``frst_n`` and ``rst_n`` asserted together
-     - Both sides restart idle. The first transfer after both releases completes normally.
+     - Both sides restart idle. Until the fabric side has seen the compute domain leave reset, at most 2 T_c + 3 T_f after ``rst_n`` rises (57 ns at the rated clocks), a transfer to the compute domain gets ERROR, as after ``rst_n`` alone. ``ID`` answers at once.
 
 Resets
 ------
@@ -199,13 +199,13 @@ Resets
      - Minimum low time
      - What it clears
    * - ``rst_n``
-     - 8 ``clk`` cycles
+     - 4 T_f + T_c, 8 ``clk`` cycles at the rated clocks
      - every compute flop: registers, input stage, loader, lanes, bank stations and visibility chain. The model memory and the banks keep no defined contents.
    * - ``frst_n``
-     - 4 ``fclk`` cycles
+     - 6 T_c, 4 ``fclk`` cycles at the rated clocks
      - the AHB slave and the fabric half of the bridge
    * - both
      - each its own
      - both domains
 
-The minimum lengths are derived in the specification under *Resets*. After ``rst_n`` the host must write all 36 baselines of the model window before it sets ``ARM``. After any compute reset the first integration is written with ``emit`` clear, so the stream stays silent until the second integration starts.
+T_c and T_f are the ``clk`` and ``fclk`` periods. The minimum of ``rst_n`` is rounded up to whole ``clk`` cycles, and that of ``frst_n`` to whole ``fclk`` cycles. The minimum lengths are derived in the specification under *Resets*. After ``rst_n`` the host must write all 36 baselines of the model window before it sets ``ARM``. After any compute reset the first integration is written with ``emit`` clear, so the stream stays silent until the second integration starts.

@@ -136,7 +136,7 @@ Resets
 
 ``rst_n`` is released through a two-flop synchronizer on ``clk``. The synchronized reset clears every compute flop, the tiles' included, and its release is timed by recovery and removal checks. The fabric side takes the synchronized compute reset through a two-flop synchronizer on ``fclk``. While it sees the compute domain in reset, it ends the waiting transfer with ERROR unless its acknowledge synchronizer has already captured the acknowledge, in which case the transfer ends OKAY with the data that the compute side read. It then lowers its request and answers every further compute transfer with ERROR until it sees the compute domain out of reset and the acknowledge low.
 
-``frst_n`` is the fabric's HRESETn, which the fabric releases on an ``fclk`` edge, so it has no synchronizer and is timed like an AHB input. It clears the slave and drops the request. The compute side completes an access that it has already taken and drops its acknowledge when it sees the request low. The fabric side's acknowledge synchronizer is set by ``frst_n``, so after the release the slave accepts the address phase in the first cycle but holds ``hreadyout`` low until it has seen the acknowledge low.
+``frst_n`` is the fabric's HRESETn, which the fabric releases on an ``fclk`` edge, so it has no synchronizer and is timed like an AHB input. It clears the slave and drops the request. The compute side completes an access that it has already taken and drops its acknowledge when it sees the request low. The fabric side's acknowledge synchronizer is set by ``frst_n``, so after the release the slave accepts the address phase in the first cycle but holds a transfer to the compute domain (``hreadyout`` low) until it has seen the acknowledge low.
 
 Reset distribution
 ~~~~~~~~~~~~~~~~~~
@@ -149,9 +149,9 @@ Minimum reset lengths
 With T_c = 8.51 ns and T_f = 13.333 ns:
 
 - ``rst_n`` must stay low until the fabric side has seen it and lowered its request, or the compute side could take a stale request after its release. The fabric synchronizer needs at most 3 T_f (two stages and one period of phase), and the request falls at the next ``fclk`` edge, 4 T_f = 53.3 ns. One more ``clk`` cycle for the compute synchronizer gives 61.8 ns, so the minimum is 8 ``clk`` cycles (68.1 ns).
-- ``frst_n`` must stay low until the compute side has seen the request low and dropped an acknowledge that it may have raised, or the slave could take that acknowledge for its next transfer. That takes 3 T_c through the synchronizer and one more cycle, 4 T_c = 34.0 ns, and the slave's acknowledge synchronizer needs one ``fclk`` cycle after release to load, 47.4 ns in all. The minimum is 4 ``fclk`` cycles (53.3 ns).
+- ``frst_n`` must stay low until the compute side has dropped every acknowledge that it may still raise, or the slave could end its first new transfer with that acknowledge and the dropped access's data. A request that the compute side's synchronizer sampled just before ``frst_n`` fell is still taken up to 2 T_c later. A model-window read then passes through execute, fetch and deliver, so its acknowledge rises up to 5 T_c and falls up to 6 T_c = 51.1 ns after ``frst_n`` fell. The minimum is 4 ``fclk`` cycles (53.3 ns).
 
-At other clock frequencies the same sums apply. No port accepts a transfer while the logic behind it is in reset. The input stage passes nothing while the compute domain is in reset, and every stage behind it leaves reset in the same cycle.
+At other clock frequencies the same sums apply, rounded up to whole ``clk`` cycles for ``rst_n`` and whole ``fclk`` cycles for ``frst_n``. No port accepts a transfer while the logic behind it is in reset. The input stage passes nothing while the compute domain is in reset, and every stage behind it leaves reset in the same cycle.
 
 Test
 ----
