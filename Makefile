@@ -132,11 +132,11 @@ top-pdn: top-scan
 
 top-gplace: top-pdn
 	$(STAGE) xe_top gplace 5_1_gplace.odb $(TOP)/4_pdn.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,global_place.tcl spares.tcl spare_mix.tcl stitch.tcl,place.tcl preplace.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/global_place.tcl
+	  $(call stage_scripts,xe_top,global_place.tcl spares.tcl spare_mix.tcl stitch.tcl,place.tcl preplace.tcl columns.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/global_place.tcl
 
 top-place: top-gplace
 	$(STAGE) xe_top place 5_2_place.odb $(TOP)/5_1_gplace.odb $(TOP_SDC) $(TILE_VIEWS) \
-	  $(call stage_scripts,xe_top,detail_place.tcl,place.tcl preplace.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/detail_place.tcl
+	  $(call stage_scripts,xe_top,detail_place.tcl,place.tcl preplace.tcl columns.tcl) -- env SDC_FILE=$(TOP_SDC) $(OPENROAD) flow/scripts/detail_place.tcl
 
 top-cts: top-place
 	$(STAGE) xe_top cts 6_1_cts.odb $(TOP)/5_2_place.odb $(TOP_SDC) $(TILE_VIEWS) \

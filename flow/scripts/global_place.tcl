@@ -16,6 +16,9 @@ if {$failed} {
   error $message
 }
 set overflow [lindex [regexp -all -inline -line {^\s*\d+\s*\|\s*([0-9.]+)\s*\|} $output] end]
+if {[info exists after_global_placement]} {
+  $after_global_placement
+}
 
 source $::env(FLOW_DIR)/scripts/spares.tcl
 source $::env(FLOW_DIR)/scripts/stitch.tcl

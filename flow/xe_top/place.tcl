@@ -45,3 +45,7 @@ set revision_pattern {^u_ahb\.u_revision\.}
 
 # before global placement, the model memories' read register
 source $::env(FLOW_DIR)/xe_top/preplace.tcl
+
+# after global placement, each station's stray gated flops back to their group
+source $::env(FLOW_DIR)/xe_top/columns.tcl
+set after_global_placement join_gated_groups
