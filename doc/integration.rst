@@ -223,7 +223,7 @@ Host programming
 3. Set ``ARM`` and poll ``STATUS`` until ``ARMED`` reads 1 (about 160 ``clk`` cycles after the write).
 4. Send ``ant_epoch`` on the first sample of the sweep at which the new model must start. ``ARMED`` clears at the commit.
 
-The readout learns the number of sweeps in each integration from the host, which sets ``INT_SWEEPS`` and the epochs. ``INT_LAST`` holds the length of the integration that ended last.
+The readout learns the number of sweeps in each integration from the host, which sets ``INT_SWEEPS`` and the epochs. ``INT_LAST`` holds the length of the integration that ended last. After a framing error in an integration's first sweep (``INPUT_ERROR`` set), the rest of the previous integration's values leave in the first sweep after the resynchronization, by channel from the broken burst upward, so the readout must keep that integration open until those channels have passed.
 
 Power
 -----

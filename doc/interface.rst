@@ -101,7 +101,7 @@ A burst is 16 valid samples of one channel, the first marked by ``ant_burst``. A
 Visibility stream
 -----------------
 
-At the first sweep of every integration each bank word is replaced, and if the integration it held was whole, its old value appears once on the stream with its baseline and channel. Slot k carries the values of tiles 2k and 2k+1 (baselines 12k to 12k+11). A slot carries at most one value per cycle, and the stream has no back-pressure, so the readout must accept every valid cycle. The order of values within a slot and between slots is free. An integration of N sweeps leaves 2,304 values (36 baselines by 64 channels) during the first sweep of the next integration. The stream carries no sweep count. The host, which sets ``INT_SWEEPS`` and the epochs, tells the readout how many sweeps each integration holds, and ``INT_LAST`` gives the length of the integration that ended last.
+At the first sweep of every integration each bank word is replaced, and if the integration it held was whole, its old value appears once on the stream with its baseline and channel. Slot k carries the values of tiles 2k and 2k+1 (baselines 12k to 12k+11). A slot carries at most one value per cycle, and the stream has no back-pressure, so the readout must accept every valid cycle. The order of values within a slot and between slots is free. An integration of N sweeps leaves 2,304 values (36 baselines by 64 channels) during the first sweep of the next integration. A framing error in that first sweep stops the replacement at the broken burst, so the values of the channels from there upward leave during the first sweep after the resynchronization instead, and later ones if a framing error breaks that sweep too. The stream carries no sweep count. The host, which sets ``INT_SWEEPS`` and the epochs, tells the readout how many sweeps each integration holds, and ``INT_LAST`` gives the length of the integration that ended last, which after such an error is the broken one and not the integration whose values are still leaving. ``INPUT_ERROR`` tells the host that an error occurred.
 
 AHB-Lite slave
 --------------

@@ -45,7 +45,7 @@ Integrations
 
 An integration starts at a sweep start that carries ``ant_epoch``, at every resynchronization, and at the sweep start that follows the last sweep of the running integration. A down-counter is loaded with ``INT_SWEEPS`` − 1 at every integration start and counts sweep starts. The integration ends when a sweep start finds it at 0, or earlier at an epoch or a resynchronization. A write to ``INT_SWEEPS`` therefore takes effect at the next integration start.
 
-An integration is whole if no framing error occurs after its first sample and before the sweep start that ends it. Every sample of an integration's first sweep carries ``dump``, and that sweep replaces the bank words in channel order. A sample also carries ``emit`` if the words of its channel hold a whole integration, so every word is emitted once if the integration that it held was whole. An integration that ends at a sweep start other than a resynchronization is whole, including one cut short by an epoch, and every burst of the next first sweep carries ``emit``. An epoch in the wrong place sets ``INPUT_ERROR`` but is not a framing error and breaks nothing.
+An integration is whole if no framing error occurs after its first sample and up to the sweep start that ends it, that sweep start included, so an offending sample that resynchronizes the stage breaks the integration that it ends. Every sample of an integration's first sweep carries ``dump``, and that sweep replaces the bank words in channel order. A sample also carries ``emit`` if the words of its channel hold a whole integration, so every word is emitted once if the integration that it held was whole. An integration that ends at a sweep start other than a resynchronization is whole, including one cut short by an epoch, and every burst of the next first sweep carries ``emit``. An epoch in the wrong place sets ``INPUT_ERROR`` but is not a framing error and breaks nothing.
 
 A framing error in an integration's first sweep leaves the words of the channels below the broken burst with the broken integration, and the words from the broken burst's channel upward with the integration before it. The stage therefore keeps the lowest channel whose words hold a whole integration. It is 0 at an integration start that is not a resynchronization, 64 (no channel) after a compute reset and when a first sweep completes, and raised to the broken burst's channel by a framing error in a first sweep (to 64 if the error falls after channel 63 has completed). In the first sweep after a resynchronization a burst carries ``emit`` if its channel is at or above that channel. After a compute reset the banks hold no integration, so the first integration, which starts at a resynchronization, is written with ``emit`` clear and the stream stays silent until the second. At every integration start ``INT_LAST`` takes the number of sweep starts of the integration that ended, which is 0 at the first start after a reset.
 
@@ -232,6 +232,8 @@ The top's regions are sized at 52% from the cells that each region holds. After 
      - the AHB-Lite slave, the request and response registers and the synchronizers of the handshake
 
 Each band also holds its share of the 1,500 hold delay cells that the banks' inputs need (250 ``sg13g2_dlygate4sd3_1`` per band). The largest band (band 5) then needs 34 rows of 3.78 um (128.52 um). Release 1.1's top placed 214 to 266 of them in each band (see *Where the top's area goes*).
+
+The slots that a station only passes on (slot 0 at stations 2 to 5, slot 1 at stations 4 and 5) have one wire in and one out at every flop, so the global placer can slide them along the chain at no cost in wire length. It keeps each gate's flops together but may leave the group in another station's column (station 4's slot-0 group sat 1.4 mm west, in column 2, in release 1.4 as in run top-r40), where the clock balance serves it from the nearer tap. A group that it splits spreads its gate's leaf tree, so after global placement a flop that lies outside its station's column and more than half a column from the middle of its gated group is moved to that middle on its own row. In run top-r36 seven flops of station 5's slot-0 gate stood 1.5 to 2.8 mm west of the rest, the gate's leaves spread over 0.57 ns and the flop skew on the global routes reached 0.611 ns. The rule moves nothing on release 1.4's placement.
 
 The west end is built from its data flow. From west to east it holds model memory A standing rotated with its pins east, the model column, model memory B with its pins west, a route channel, and the input column beside tile 0. The model column holds the model region between the two memories' pin edges, so the memories' data, the held read register and the loader's beat register never cross a macro. Its width is the model region's area at 52% over the memories' height, 42.24 um. Every macro keeps a channel of 10.08 um free of rows to its east and west, and 4.80 um above and below. Above the memories lies a strip of about 330 um across the west end. The ``ant_*`` ports enter there on the west edge, after the clock and the test inputs, in ascending bit order from the south, and the input stage lies between them and tile 0, so the antenna bus crosses no macro. Tile 0's data pins run the other way, so the bus turns over inside the input stage. The AHB-Lite ports lie on the north edge above the memories and the model column, over the bridge. The input column carries down to tile 0 the chain inputs that lie below the memories' top edge, one vertical track each on Metal2 and Metal4 at half their capacity: 39 from the input stage and, when it does not cross memory B, the 41-bit model bus from the loader, 38.40 um for the 80 pins. The loader's beat register drives the model bus across memory B on Metal5, or round it through the input column. Where a TopMetal1 strap crosses a supply band of a model memory, the macro grid places a single via stack (two Via4 cuts and one TopVia1 cut) rather than a full array, so that Metal5 over the memory stays open to signals. The west end's own cells, 35,778 um², need 195.2 um of width at 52% with the two memories, less than the 250.08 um that the memories and the two columns take, so the columns set the width (the floorplan script's check counts the memories up to their top edge and asks for 197.1 um, which changes nothing). The regions are sized on the synthesized netlist, as the tile's 58% is; scan replacement then adds about 24% to every region.
 

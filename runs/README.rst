@@ -502,6 +502,51 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0
      - 0
      - 479,076
+   * - tile-r24
+     - xe_tile
+     - tile-r21's flow and inputs again from an empty build folder; the same layout (cell area, flow and sign-off figures equal); SIGNOFF PASS (28 checks)
+     - +0.246 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 412,691
+   * - top-r36
+     - xe_top
+     - the mended input stage on release 1.4's flow; stopped by the global-routing stage's skew gate (0.611 ns, a split gated group at station 5)
+     - −0.087 (global routes)
+     - −0.087
+     - +0.057
+     - 0
+     - not run
+     - 500,671 (global routes)
+   * - top-r37
+     - xe_top
+     - gated groups moved whole into their columns after global placement; stopped in global routing (placement −1.974 ns, not kept)
+     - −1.382 (tree)
+     -
+     -
+     - not reached
+     - not run
+     -
+   * - top-r38
+     - xe_top
+     - slot gates held in their columns during global placement; the tree builder cloned two gates, stopped in the tree stage (not kept)
+     - not reached
+     -
+     -
+     - not reached
+     - not run
+     -
+   * - top-r39
+     - xe_top
+     - passed slots held in blocks during global placement; stopped by the skew gate (0.580 ns, not kept)
+     - −0.189 (global routes)
+     - −0.500
+     - +0.041
+     - 0
+     - not run
+     - 493,034 (global routes)
 
 Records
 -------
