@@ -15,16 +15,16 @@ xe_tile,timed_endpoints,22585
 xe_tile,wire_length_um,929270
 xe_top,bench_cycles,16545
 xe_top,bench_vectors_per_cycle,1
-xe_top,cell_area_um2,479076
+xe_top,cell_area_um2,480674
 xe_top,core_area_um2,5.32741e+06
 xe_top,die_area_um2,5.46541e+06
 xe_top,excepted_endpoints,320
 xe_top,exceptions,9
-xe_top,hold_slack_ns,0.039509
+xe_top,hold_slack_ns,0.031132
 xe_top,max_delays_ns,8
 xe_top,period_ns,8.51
-xe_top,power_mw,150.596
-xe_top,setup_slack_ns,0.359622
-xe_top,synth_cells,11555
-xe_top,timed_endpoints,37999
-xe_top,wire_length_um,1.67613e+06
+xe_top,power_mw,150.462
+xe_top,setup_slack_ns,0.67096
+xe_top,synth_cells,11638
+xe_top,timed_endpoints,38041
+xe_top,wire_length_um,1.70038e+06

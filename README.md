@@ -54,7 +54,7 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks (110 to 176 minutes from a clean checkout on 8 threads, by the machine's load; outside CI) |
 | `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables, the IR feed points, the spare reach, the revision cells, the strict antenna deck, the antenna figures of the hand-off LEFs and the hand-off views |
 | `make check-spares`, `make check-revision`, `make check-spares-cases` | the spare reach of both levels and the top's revision cells on the final databases, and both checks on spoiled copies, each of which must fail |
-| `make trial-tile`, `make trial-top` | the metal-only change stage on a copy of a level's final database, with the trial patch and scratch RTL under `eco/`, in `build/trial_tile/` or `build/trial_top/` |
+| `make trial-tile`, `make trial-top` | the metal-only change stage on a copy of a level's final database, with the trial patch and scratch RTL under `eco/`, in `build/trial_tile/` or `build/trial_top/`; the patches name cells and nets of release 1.3's layouts and run at its commit e2ddbfa (runs/metal_trials.rst), outside `make signoff` and CI |
 | `make trial-tile-checks`, `make trial-top-checks` | a trial's sign-off run (without bench and gate simulation) and the scan, clock-tree and flat-timing checks on the patched database |
 | `make check-topmetal2-cases` | the TopMetal2 check on its bad inputs, each of which must give its expected verdict |
 | `make check-antenna-strict`, `make check-antenna-strict-cases` | the kit's antenna deck in a strict form on both levels' final GDS, and on small layouts that must pass or fail |
