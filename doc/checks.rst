@@ -388,7 +388,7 @@ Revision cells
 
 ``scripts/check_revision.tcl`` reads the top's final database and counts the cells of ``u_ahb.u_revision``. It fails unless there are sixteen, one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` for each of the eight bits, all kept from repair, with exactly one cell of each pair driving exactly one load and the other driving none, the two cells of each pair abutting in one row, and the value that the connections give equal to ``REVISION`` in ``rtl/xe_ahb_slave.v``. ``make check-revision`` runs it and is part of ``make project-checks``.
 
-``make check-spares-cases`` spoils copies of the final databases with ``tests/cases/spares/make_cases.tcl`` and requires each check to fail on them. On the final databases of runs tile-r21 and top-r35, every case below failed, and the unspoiled databases passed: the farthest register lies 210.7 um from a complete cluster in the tile and 479.1 um in the top (491.0 um in release 1.3), and the top's sixteen revision cells give 0x01.
+``make check-spares-cases`` spoils copies of the final databases with ``tests/cases/spares/make_cases.tcl`` and requires each check to fail on them. On the final databases of runs tile-r24 and top-r40, every case below failed, and the unspoiled databases passed: the farthest register lies 210.7 um from a complete cluster in the tile and 487.2 um in the top (479.1 um in release 1.4), and the top's sixteen revision cells give 0x01.
 
 .. list-table::
    :header-rows: 1

@@ -43,18 +43,18 @@ Sign-off's IR analysis assumes TopMetal2 straps running east to west over the bl
    * - ``xe_tile``, fed at its Metal5 straps
      - 1.5%
      - 0.058% (0.69 mV)
-     - tile-r21
+     - tile-r24
    * - ``xe_top`` with the tiles as their own runs state, fed at the points above
      - 1.5%
-     - 0.090% (1.08 mV)
-     - run top-r35
+     - 0.080% (0.95 mV)
+     - run top-r40
 
 The two drops add, so the block takes about 0.15% of the 3% per rail and leaves the rest to the chip's TopMetal2 grid and package. The power of the tiles enters the top's analysis only as their own run states it, so the top's figure is an estimate. The SRAMs' supply pins are their Metal4 bands, joined to the grid by the top's macro grids, and their power is the Liberty model's.
 
 Clocks and port budgets
 -----------------------
 
-``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics, at each corner's capacitance as sign-off reads it (run top-r35).
+``clk`` enters on the west edge and reaches every flop of both levels through the top's trunk and the tiles' own trees. The figures below are from the project's clock tree check on the final databases of both levels with extracted parasitics, at each corner's capacitance as sign-off reads it (run top-r40).
 
 .. list-table::
    :header-rows: 1
@@ -65,13 +65,13 @@ Clocks and port budgets
      - Skew, slow
      - Skew, fast
    * - ``clk`` to every flop of both levels (limit 4.6 ns and 0.7 ns)
-     - 2.760 to 3.368 ns
-     - 0.608 ns
-     - 0.262 ns
+     - 2.712 to 3.306 ns
+     - 0.594 ns
+     - 0.271 ns
    * - ``fclk`` to the bridge's 87 flops
-     - 0.671 to 0.790 ns
-     - 0.119 ns
-     - 0.047 ns
+     - 0.708 to 0.806 ns
+     - 0.098 ns
+     - 0.043 ns
 
 The channelizer, the readout and the fabric must clock their interface registers with the same insertion as this block, because every port budget counts from the mean clock arrival at the port registers (``at_mean_arrival``).
 
@@ -182,7 +182,7 @@ The platform's extraction rules hold one nominal model. Sign-off times the slow 
 
 Resistance is nominal at every corner. A reader that honours the capacitance unit needs no scaling of its own. ``make handoff`` fails if the three files differ in anything but that unit and their date line. The top's sign-off reads the tile's slow and fast models, so the tile's boundary arcs are timed at the capacitance of their corner.
 
-Every view is built from committed files and none is committed. The views of release 1.4 come from tile run tile-r21 and top run top-r35, and both are signed off.
+Every view is built from committed files and none is committed. The views of release 1.5 come from tile run tile-r24 and top run top-r40, and both are signed off.
 
 Pin order
 ---------

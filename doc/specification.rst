@@ -181,9 +181,9 @@ Clocking
 
 The tree is balanced twice with ``sg13g2_buf_2`` pads, after the tree is built against placement estimates and after global routing against the global routes at sign-off's slow capacitance. The unit of balance is a tap, or, under a tap of gated flops, each clock gate with the flops on its gated net, because the tree builder does not balance gates of different fan-out against each other (in release 1.1 the gates of the west end alone spread over 0.65 ns). A tap is padded in front of its buffer, and a gate in front of its clock pin, with the pad beside the driver of the gate's clock net, so that the long wire stays a leaf net. A tile counts with its pin arrival plus its own earliest and latest flop from its timing view. A unit is padded until its earliest flop lies inside a window that ends at the latest flop of both levels: as wide as the widest unit after the tree is built, and 0.49 ns on the global routes, which is the aim below less the pad tolerance of 0.06 ns. The SRAM clock pins follow the flops' mean arrival. The gates of the west end are padded one by one on the global routes only, although their tap may take a pad after the tree is built. Hold is repaired after the second balance on the same parasitics, with a margin of 0.1 ns.
 
-The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, which leaves 0.15 ns of the 0.7 ns budget for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner. Against the tiles, whose trees are fixed in their views, the top's units moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance, so the margin covers the growth seen with 0.02 ns to spare. It is not a bound. The units' shifts spread over 0.36 ns, and a tree whose earliest unit moved least and whose latest unit moved most would grow by that much, so the 0.55 ns gate stops only a tree that is already far off. On release 1.1's floorplan the released tree ended at 0.493 ns on the global routes and at 0.531 ns routed and extracted (0.243 ns at the fast corner), 0.169 ns under the limit (run top-r21). Release 1.3's tree, on the floorplan with the route channel, ended at 0.490 ns on the global routes and at 0.596 ns routed and extracted (0.248 ns at the fast corner), 0.104 ns under the limit (run top-r33). Release 1.4's ended at 0.428 ns on the global routes and at 0.608 ns routed and extracted (0.262 ns at the fast corner), read with each tile's wire on the nets that cross its edge, 0.092 ns under the limit (run top-r35). On the third floorplan (see *Floorplan*) the same balance ended at 0.491 ns on the global routes and at 1.016 ns routed (run top-r18). The routed skew is judged by the project's clock-tree check at each corner with sign-off's capacitance, which ``make signoff`` runs and which fails over 0.7 ns. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit.
+The global-routing stage fails when the flop skew at the slow corner exceeds 0.55 ns, which leaves 0.15 ns of the 0.7 ns budget for what the tree does between global routing and the routed, extracted database. In run top-r10 every flop's clock arrived 0.30 to 0.68 ns later once routed and extracted at the slow corner. Against the tiles, whose trees are fixed in their views, the top's units moved between 0.06 ns earlier and 0.30 ns later (0.03 ns earlier to 0.11 ns later at the fast corner). The flop skew grew by 0.09 ns in run top-r10, by 0.10 to 0.13 ns when that run's global-route arrivals were balanced in this way and moved by each flop's measured shift, and by 0.12 ns in the first routed trial of this balance, so the margin covers the growth seen with 0.02 ns to spare. It is not a bound. The units' shifts spread over 0.36 ns, and a tree whose earliest unit moved least and whose latest unit moved most would grow by that much, so the 0.55 ns gate stops only a tree that is already far off. On release 1.1's floorplan the released tree ended at 0.493 ns on the global routes and at 0.531 ns routed and extracted (0.243 ns at the fast corner), 0.169 ns under the limit (run top-r21). Release 1.3's tree, on the floorplan with the route channel, ended at 0.490 ns on the global routes and at 0.596 ns routed and extracted (0.248 ns at the fast corner), 0.104 ns under the limit (run top-r33). Release 1.4's ended at 0.428 ns on the global routes and at 0.608 ns routed and extracted (0.262 ns at the fast corner), read with each tile's wire on the nets that cross its edge, 0.092 ns under the limit (run top-r35). Release 1.5's ended at 0.482 ns on the global routes and at 0.594 ns routed and extracted (0.271 ns at the fast corner), 0.106 ns under the limit (run top-r40). On the third floorplan (see *Floorplan*) the same balance ended at 0.491 ns on the global routes and at 1.016 ns routed (run top-r18). The routed skew is judged by the project's clock-tree check at each corner with sign-off's capacitance, which ``make signoff`` runs and which fails over 0.7 ns. The stage's report ``grt_clock_taps.rpt`` gives every unit's earliest and latest arrival and the margins to the aim and the limit.
 
-The balance does not weigh setup. It pads a unit only to bring its earliest flop into the window, whatever paths the unit launches or captures, and leaves setup to the repairs on the global routes (margin 0.5 ns) and in the ECO stage (0.1 ns). In release 1.2 the pad of ``u_bridge.u_gate_command``, which launches the register file's read path, came after its capturing gate's and took the top's sign-off setup from +0.722 to +0.437 ns. Weighing setup would need the critical paths between every pair of units, and a pad that helps one path costs skew or hold on others, so the repairs serve instead. Release 1.3's top ended at +0.585 ns (run top-r33). Release 1.4's top, placed again when the tile's abstract changed, ended at +0.360 ns on the register file's read path from ``host_word[1]`` (run top-r35), below release 1.2's +0.437 ns. The balance was not changed to weigh that path.
+The balance does not weigh setup. It pads a unit only to bring its earliest flop into the window, whatever paths the unit launches or captures, and leaves setup to the repairs on the global routes (margin 0.5 ns) and in the ECO stage (0.1 ns). In release 1.2 the pad of ``u_bridge.u_gate_command``, which launches the register file's read path, came after its capturing gate's and took the top's sign-off setup from +0.722 to +0.437 ns. Weighing setup would need the critical paths between every pair of units, and a pad that helps one path costs skew or hold on others, so the repairs serve instead. Release 1.3's top ended at +0.585 ns (run top-r33). Release 1.4's top, placed again when the tile's abstract changed, ended at +0.360 ns on the register file's read path from ``host_word[1]`` (run top-r35), below release 1.2's +0.437 ns. Release 1.5's top ended at +0.671 ns on the same register file's read path from ``host_word[0]`` (run top-r40). The balance was not changed to weigh that path.
 
 Every tile hop crosses a channel between separately built trees. Its hold margin at the fast corner comes from the hop's own wire across the tile and from the hold requirements on the tile's chain ports, derived in *Timing constraints*. The insertion cap forbids a later clock as a cure.
 
@@ -468,6 +468,6 @@ Instance and net names are those of the final database, and a net can also be na
 Size
 ----
 
-At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 11,055 (11,555 in all), against 11,000. The top had 10,909 (11,393) in release 1.2. The revision's bits are no longer constants, and with them ABC's mapping of the whole top moved by 146 cells and 852 um². The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, for which the reference model, the coefficient tables and every test case are written. The runs that gave these figures are recorded in runs/.
+At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 11,120 (11,638 in all), against 11,000. The top had 10,909 (11,393) in release 1.2 and 11,055 (11,555) in release 1.4, before the input stage kept the lowest channel that holds a whole integration. The revision's bits are no longer constants, and with them ABC's mapping of the whole top moved by 146 cells and 852 um². The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, for which the reference model, the coefficient tables and every test case are written. The runs that gave these figures are recorded in runs/.
 
-The spare cells come on top of these counts, while the top's 16 revision cells are among its synthesized cells. The tile carries 16 spare clusters, 336 cells and 5,283.5 um², and the top 13 clusters, 273 cells and 4,292.9 um² (run top-r35; 12 clusters in release 1.3, whose placement seeded one fewer for the reach). The spares are not in either level's sizing. The tile starts at 57.7% of its rows without them and at 58.7% with them, and the top at 40.5% without and 41.1% with them.
+The spare cells come on top of these counts, while the top's 16 revision cells are among its synthesized cells. The tile carries 16 spare clusters, 336 cells and 5,283.5 um², and the top 13 clusters, 273 cells and 4,292.9 um² (runs top-r35 and top-r40; 12 clusters in release 1.3, whose placement seeded one fewer for the reach). The spares are not in either level's sizing. The tile starts at 57.7% of its rows without them and at 58.7% with them, and the top at 40.6% without and 41.1% with them.

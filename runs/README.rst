@@ -547,6 +547,15 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0
      - not run
      - 493,034 (global routes)
+   * - top-r40
+     - xe_top
+     - stray flops of a gated group joined to it after global placement (seven flops); GDS, ECO in three rounds (the third changed nothing); SIGNOFF PASS (30 checks), release 1.5
+     - +0.671 (sign-off)
+     - 0 (sign-off)
+     - +0.031 (sign-off)
+     - 0
+     - 0
+     - 480,674
 
 Records
 -------
@@ -576,6 +585,8 @@ Records
 - ``metal_trials.rst``: the trials of the metal-only change stage on both levels.
 - ``tile_seeds.rst``: runs tile-r15 to tile-r23, the tile at seeds 1 to 3 and the ECO stage's buffers and rounds.
 - ``release_1_4.rst``: the sign-off runs, project checks and hand-off of release 1.4, run top-r35 among them.
-- ``xe_top_routed.png``: the routed top (run top-r35).
+- ``top_r36.rst``: runs top-r36 to top-r40, the top on the mended input stage and the stray flops of a gated group.
+- ``release_1_5.rst``: the sign-off runs, project checks and hand-off of release 1.5, runs tile-r24 and top-r40 among them.
+- ``xe_top_routed.png``: the routed top (run top-r40, made by ``make top-finish``).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (run tile-r21, made by ``make tile-finish`` and scaled to 700 pixels).

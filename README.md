@@ -2,30 +2,30 @@
 
 Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG13G2. It takes the channelizer's corner-turned stream of eight stations and one 64-channel sub-band, forms all 36 baselines, rotates each by its delay model's phase per channel, and integrates the products into six accumulator banks at one input vector per cycle on a 117.5 MHz compute clock. A host loads the delay models through an AHB-Lite slave on a 75 MHz fabric clock, and completed integrations leave on a three-slot visibility stream. The block is built as six copies of one hardened tile (`xe_tile`) and a top (`xe_top`) with eight SRAMs.
 
-![xe_top after routing (run top-r35)](runs/xe_top_routed.png)
+![xe_top after routing (run top-r40)](runs/xe_top_routed.png)
 
-Release 1.4 of the block comes from tile run tile-r21 and top run top-r35, which `make signoff` rebuilt from a clean checkout of commit a6c6c78 and signed off after a fast-forward to commit 90c52a7 that changed no input of the flow (runs/release_1_4.rst). Later commits change only documents and run records. Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.3 the abstracts and hand-off LEFs of both levels carry antenna figures on every signal pin, so the top's antenna repair and sign-off see the tile's gates, the kit's antenna deck in a strict form runs on both levels' GDS and finds nothing, the hand-off views are read back and timed on their own, and the tile's ECO stage adds only buffers of drive 4 and up in three rounds, which closed the tile at seeds 1 to 3 (runs/tile_seeds.rst). The function, the floorplans, the clock structure and the testbench are release 1.3's, and `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Releases 1.3 (commit e2ddbfa, tile run tile-r10 and top run top-r33) and 1.2 (commit be6074e) stay buildable from their commits.
+Release 1.5 of the block comes from tile run tile-r24 and top run top-r40, which the flow of commit fb004f3 built from an empty build folder and `make signoff` then signed off (runs/release_1_5.rst). Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.4 the input stage no longer loses the rest of the last whole integration when a framing error falls in an integration's first sweep: the words from the broken burst's channel upward emit their old values in the first sweep after the resynchronization (specification, *Integrations*), and the testbench's malformed case carries such errors. The top's flow moves a flop that global placement left far from its gated group back to the group (specification, *Floorplan*). The tile is release 1.4's, rebuilt unchanged, and `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Releases 1.4 (commit 9110056, tile run tile-r21 and top run top-r35), 1.3 (commit e2ddbfa) and 1.2 (commit be6074e) stay buildable from their commits.
 
 ## Targets
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.246 ns, top +0.360 ns (sign-off; release 1.3: +0.100 and +0.585 ns); +0.228 ns flat across both levels | tile-r21, top-r35, `make check-flat-timing` |
-| Fabric clock | 13.333 ns | met (sign-off) | top-r35 |
-| Hold, slow and fast | no negative slack | tile +0.074 ns, top +0.040 ns (sign-off); +0.016 ns flat at the fast corner | tile-r21, top-r35 |
+| Compute clock, slow corner with 5% OCV | 8.51 ns | tile +0.246 ns, top +0.671 ns (sign-off; release 1.4: +0.246 and +0.360 ns); +0.274 ns flat across both levels | tile-r24, top-r40, `make check-flat-timing` |
+| Fabric clock | 13.333 ns | met (sign-off) | top-r40 |
+| Hold, slow and fast | no negative slack | tile +0.074 ns, top +0.031 ns (sign-off, release 1.4: +0.040 ns); +0.009 ns flat at the fast corner | tile-r24, top-r40 |
 | Throughput | 1 vector per cycle | 1.000 (workload run) | `make bench` |
-| Insertion, port to any flop | at most 4.6 ns | 2.76 to 3.37 ns at the slow corner over every flop of both levels, extracted, each corner's capacitance as sign-off reads it | top-r35, `make check-clock-tree` |
-| Skew, every flop of both levels | at most 0.7 ns | 0.608 ns slow, 0.262 ns fast, extracted likewise (release 1.3: 0.596 ns, read without the tile's wire on nets across a tile's edge); 0.428 ns on the global routes against the flow's gate of 0.55 ns | top-r35, `make check-clock-tree` |
-| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.295 ns at the `clk` port registers against 0.5 | top-r35 |
-| Outline | about 3.5:1 | 4.88:1 (5,163.84 × 1,058.40 um, 5,465,408 um², within the 5.485 mm² goal), open; banks staggered in two rows or built of two macros would need more than the goal (specification, Floorplan) | top-r35 |
-| Starting utilization | 58% tile, 52% top | 57.7% tile (58.7% with its spare cells); top 40.5% (41.1% with its spare cells), open after three attempts (41.3% in release 1.2; the third attempt, 41.7% on 5,380,081 um², missed the clock skew) | tile-r21, top-r35, top-r21, top-r19 |
-| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r35, `make check-channels` |
-| Static IR drop per rail | 1.5% per level | tile 0.058%, top 0.090% fed at the assumed TopMetal2 crossings | tile-r21, top-r35 |
-| Slew, capacitance, fanout | Liberty's limits | met on both levels | tile-r21, top-r35 |
-| Antennas | the kit's rule | sign-off's check passes on both levels; the strict deck finds no marker in either GDS | tile-r21, top-r35, `make check-antenna-strict` |
-| Cells | tile 18,000, top 11,000 | tile 20,061, top 11,055 (without buffers and ties); spare cells apart: tile 336 (5,283.5 um², 16 clusters), top 273 (4,292.9 um², 13 clusters) | `make synth`, tile-r21, top-r35 |
-| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels | tile-r21, top-r35, runs/mutants.rst |
-| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r21, top-r35 |
+| Insertion, port to any flop | at most 4.6 ns | 2.71 to 3.31 ns at the slow corner over every flop of both levels, extracted, each corner's capacitance as sign-off reads it | top-r40, `make check-clock-tree` |
+| Skew, every flop of both levels | at most 0.7 ns | 0.594 ns slow, 0.271 ns fast, extracted likewise (release 1.4: 0.608 and 0.262 ns); 0.482 ns on the global routes against the flow's gate of 0.55 ns | top-r40, `make check-clock-tree` |
+| Port budgets | `ant_*` 3.4 ns in, `vis_*` 4.3 ns out, AHB 6.0 ns | met in sign-off timing; port skew 0.199 ns at the `clk` port registers in `func` (limit 0.5) and 0.301 ns over every port register in `shift` (limit 1.2) | top-r40 |
+| Outline | about 3.5:1 | 4.88:1 (5,163.84 × 1,058.40 um, 5,465,408 um², within the 5.485 mm² goal), open; banks staggered in two rows or built of two macros would need more than the goal (specification, Floorplan) | top-r40 |
+| Starting utilization | 58% tile, 52% top | 57.7% tile (58.7% with its spare cells); top 40.6% (41.1% with its spare cells), open after three attempts (41.3% in release 1.2; the third attempt, 41.7% on 5,380,081 um², missed the clock skew) | tile-r24, top-r40, top-r21, top-r19 |
+| Channels between tiles | at most 20 um, empty | 10.08 um, empty, every tile-to-tile pin at the same offset | top-r40, `make check-channels` |
+| Static IR drop per rail | 1.5% per level | tile 0.058%, top 0.080% fed at the assumed TopMetal2 crossings | tile-r24, top-r40 |
+| Slew, capacitance, fanout | Liberty's limits | met on both levels | tile-r24, top-r40 |
+| Antennas | the kit's rule | sign-off's check passes on both levels; the strict deck finds no marker in either GDS | tile-r24, top-r40, `make check-antenna-strict` |
+| Cells | tile 18,000, top 11,000 | tile 20,061, top 11,120 (without buffers and ties); spare cells apart: tile 336 (5,283.5 um², 16 clusters), top 273 (4,292.9 um², 13 clusters) | `make synth`, tile-r24, top-r40 |
+| Coverage and mutants | 90% lines and branches; 26 of 30 and 14 of 20 | both pass on both levels (top: lines 100%, branches 99.7%, mutants 100% and 95% of the control draw) | tile-r24, top-r40, runs/mutants.rst |
+| DRC and LVS | clean | both levels clean (sign-off, SRAMs as black boxes) | tile-r24, top-r40 |
 | TopMetal2 spacing | 5 um where a line is wider than 5 um over 50 um | no TopMetal2 shape at either level | `make check-topmetal2` |
 
 ## Not checked
@@ -33,8 +33,9 @@ Release 1.4 of the block comes from tile run tile-r21 and top run top-r35, which
 - The SRAMs are the kit's macros with empty bit-cell arrays, and sign-off's DRC and LVS treat them as black boxes. Sign-off's DRC does not check density.
 - OpenROAD's antenna checker reads the gate and diffusion areas of the tile's pins but not the tile's own wiring behind them, and credits a tile driver's diffusion at the pin's layer. Only the strict deck on the merged GDS sees both.
 - The hand-off SPEF files come from the flow's extraction, not sign-off's. `make check-handoff` reports the differences from sign-off's figures without judging them.
-- The tile was built at seeds 1 to 3 only, and the top at seed 1 only.
-- `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 745 s.
+- The tile was built at seeds 1 to 3 only (for release 1.4, on the same inputs), and the top at seed 1 only.
+- The input stage's rule for `emit` after a resynchronization is covered by the testbench's malformed case and by a review's random streams through the reference model and a copy of the RTL's logic, not by a formal proof. The reference model refuses an epoch on a dropped sample, which the block ignores, so no generated case holds one (design review row V3).
+- Release 1.5 was not rebuilt from a fresh clone. Its build folder started empty, every stage's output was made by the committed scripts, and the tile came out equal to release 1.4's. `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 393 s.
 
 ## Use
 
@@ -78,4 +79,4 @@ The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog
 - `doc/design_review.rst`: the review findings and what covers each
 - `doc/integration.rst`: notes for chip integration
 - `doc/checks.rst`: the project's own checks across the levels
-- `runs/`: the table of runs and a record of each run that decided something, the trials of the metal-only change stage, the tile at three seeds, and the records of releases 1.0 to 1.4
+- `runs/`: the table of runs and a record of each run that decided something, the trials of the metal-only change stage, the tile at three seeds, and the records of releases 1.0 to 1.5
