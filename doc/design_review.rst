@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). The route channel that release 1.3 adds to the top's west end, with the reset trunk's new first span, was reviewed before its first run (rows C1 to C6). A plan for a narrower pitch with the banks staggered in two rows of the strip was reviewed after release 1.3 and withdrawn before any work on it (rows O1 to O5), and its figures joined the outline's derivation in the specification. The input stage's rule for ``emit`` after a resynchronization, which release 1.5 changes, was reviewed once after its RTL, model and cases were written and the top had been placed again (rows V1 to V3), and its findings changed only documents. The reviewer drove the reference model and a line-by-line copy of the RTL's logic with 22 built cases and 100 random streams of 40,000 samples, against a checker that records which integration each channel's words hold, and found no case where either breaks the rule. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
+The plan was reviewed twice against the requirements before the RTL was written, and the specification was then fixed. The rebuilt west end, the second padding of the clock taps and the reset distribution were reviewed once more before their first run (rows W1 to W4), and so were the third floorplan of the top, with its measurements of where the area goes (rows W5 to W10), and the balance of the top's clock tree by clock gate (rows K1 to K4). The clock rows were found after the balance's own trials on run top-r10's databases and before its first run in the top's flow. The move of far clock gates among their flops was added after run top-r16 and was not reviewed before its first run (run top-r18). The third floorplan is not in the released layout (see runs/), so its rows record what was found and tried. The balance by clock gate is released on release 1.1's floorplan, without the move of clock gates (run top-r21). The spare cells, the revision cells and the metal-only change stage of release 1.3 were reviewed twice: once as a plan (rows E1 to E6), and once more as built, after the tile's first placement and routing with spares and the first trial of the stage on it, but before the top's first run and before either level was placed again for release (rows S1 to S7). The route channel that release 1.3 adds to the top's west end, with the reset trunk's new first span, was reviewed before its first run (rows C1 to C6). A plan for a narrower pitch with the banks staggered in two rows of the strip was reviewed after release 1.3 and withdrawn before any work on it (rows O1 to O5), and its figures joined the outline's derivation in the specification. The input stage's rule for ``emit`` after a resynchronization, which release 1.5 changes, was reviewed once after its RTL, model and cases were written and the top had been placed again (rows V1 to V3), and its findings changed only documents. The review drove the reference model and a line-by-line copy of the RTL's logic with 22 built cases and 100 random streams of 40,000 samples, against a checker that records which integration each channel's words hold, and found no case where either breaks the rule. Each row gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Rows D1 to D3 were found while the specification was written. The status of each cover is kept in the README and in runs/.
 
 .. list-table::
    :header-rows: 1
