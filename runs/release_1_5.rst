@@ -11,7 +11,7 @@ The tile's inputs are release 1.4's. Its flow, run again from an empty build fol
 How it was built
 ----------------
 
-This machine's build folder started empty. The flow of both levels ran to GDS in the order of the runs above, and ``make signoff`` (8 threads, seed 1) then built the rest from commit fb004f3, which holds every input of the flow, and ran both sign-off runs and every project check in 70 minutes. Its sign-off of the top failed only the record check, since ``runs/signoff.csv`` still held release 1.4's top (setup 0.67096 ns against 0.35962 ns recorded). Sign-off with ``--record`` on both levels then renewed the file (the tile's rows unchanged), and ``make signoff`` ran once more from the same build, with every flow stage up to date. Both release runs passed:
+This machine's build folder started empty. The flow of both levels ran to GDS in the order of the runs above, and ``make signoff`` (8 threads, seed 1) then built the rest from commit fb004f3, which holds every input of the flow, and ran both sign-off runs and every project check in 70 minutes. Its sign-off of the top failed only the record check, since ``runs/signoff.csv`` still held release 1.4's top (setup 0.67096 ns against 0.35962 ns recorded). Sign-off with ``--record`` on both levels then renewed the file (the tile's rows unchanged), and ``make signoff`` ran once more from the same build, with every flow stage up to date, and exited 0 after 60 minutes. Both release runs passed:
 
 .. code-block:: sh
 
