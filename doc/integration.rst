@@ -111,20 +111,24 @@ Test
      - Clock
      - Flops
      - Path
-   * - 0 to 3
+   * - 0
      - ``clk``
-     - 4,716 to 4,722
-     - ``scan_in[k]`` on the west edge, through tiles 0 to 5 in the direction of the data, to ``scan_out[k]`` on the east edge
+     - 4,770
+     - ``scan_in[0]`` on the west edge, through tiles 0 to 5 in the direction of the data (795 flops in each), to ``scan_out[0]`` on the east edge
+   * - 1 to 3
+     - ``clk``
+     - 4,764 each
+     - as chain 0, with 794 flops in each tile
    * - 4
      - ``clk``
-     - 4,829
+     - 4,859
      - the top's own ``clk`` flops, stitched by location
    * - 5
      - ``fclk``
-     - 85
+     - 87
      - the bridge's ``fclk`` flops
 
-No chain ends on a synchronizer's first stage. The chains are checked by the project's scan shift simulation on the final netlists.
+The counts include the spare flops, which are scan flops on their clock's chains. They are the lengths that the project's scan shift simulation shifted through on the final netlists of release 1.5 (runs tile-r24 and top-r40). No chain ends on a synchronizer's first stage.
 
 Spare cells and revision
 ------------------------
@@ -213,17 +217,17 @@ Clocks and resets
 
 ``clk`` enters on the west edge. The channelizer and the readout must clock their interface registers with the same insertion as this block (at most 4.6 ns from the ``clk`` port to any flop), because the port budgets count from the mean clock arrival at the port registers. ``fclk`` enters on the north edge and is asynchronous to ``clk``.
 
-``rst_n`` may be asserted at any time and must stay low for at least four ``fclk`` periods and one ``clk`` period, rounded up to whole ``clk`` cycles, which is 8 ``clk`` cycles at 117.5 MHz with ``fclk`` at 75 MHz. ``frst_n`` must be released on a rising ``fclk`` edge and stay low for at least six ``clk`` periods, rounded up to whole ``fclk`` cycles, which is 4 ``fclk`` cycles at the rated clocks. After a compute reset the host must write all 36 baselines of the model window before it sets ``ARM``.
+``rst_n`` may be asserted at any time and must stay low for at least four ``fclk`` periods and one ``clk`` period, rounded up to whole ``clk`` cycles, which is 8 ``clk`` cycles at 117.5 MHz with ``fclk`` at 75 MHz. ``frst_n`` must be released on a rising ``fclk`` edge and stay low for at least six ``clk`` periods, rounded up to whole ``fclk`` cycles, which is 4 ``fclk`` cycles at the rated clocks. ``fclk`` may stop while ``frst_n`` is low. After a compute reset the host must write all 36 baselines of the model window before it sets ``ARM``.
 
 Host programming
 ----------------
 
 1. Write ``INT_SWEEPS``.
 2. Write the next model of every baseline into the model window.
-3. Set ``ARM`` and poll ``STATUS`` until ``ARMED`` reads 1 (about 160 ``clk`` cycles after the write).
+3. Set ``ARM`` and poll ``STATUS`` until ``ARMED`` reads 1. ``ARMED`` sets 147 ``clk`` cycles after the compute side writes ``ARM`` (specification, *Model load*).
 4. Send ``ant_epoch`` on the first sample of the sweep at which the new model must start. ``ARMED`` clears at the commit.
 
-The readout learns the number of sweeps in each integration from the host, which sets ``INT_SWEEPS`` and the epochs. ``INT_LAST`` holds the length of the integration that ended last. After a framing error in an integration's first sweep (``INPUT_ERROR`` set), the rest of the previous integration's values leave in the first sweep after the resynchronization, by channel from the broken burst upward, so the readout must keep that integration open until those channels have passed.
+The readout learns the number of sweeps in each integration from the host, which sets ``INT_SWEEPS`` and the epochs. ``INT_LAST`` holds the length of the integration that ended last. After a framing error in an integration's first sweep (``INPUT_ERROR`` set), the rest of the previous integration's words are replaced in the first sweep after the resynchronization, by channel from the broken burst upward, and each value leaves within the bound that the interface gives after the burst that replaces it (interface, *Visibility stream*). The readout must keep that integration open until the last of them has left.
 
 Power
 -----

@@ -101,12 +101,12 @@ A burst is 16 valid samples of one channel, the first marked by ``ant_burst``. A
 Visibility stream
 -----------------
 
-At the first sweep of every integration each bank word is replaced, and if the integration it held was whole, its old value appears once on the stream with its baseline and channel. Slot k carries the values of tiles 2k and 2k+1 (baselines 12k to 12k+11). A slot carries at most one value per cycle, and the stream has no back-pressure, so the readout must accept every valid cycle. The order of values within a slot and between slots is free. An integration of N sweeps leaves 2,304 values (36 baselines by 64 channels) during the first sweep of the next integration. A framing error in that first sweep stops the replacement at the broken burst, so the values of the channels from there upward leave during the first sweep after the resynchronization instead, and later ones if a framing error breaks that sweep too. The stream carries no sweep count. The host, which sets ``INT_SWEEPS`` and the epochs, tells the readout how many sweeps each integration holds, and ``INT_LAST`` gives the length of the integration that ended last, which after such an error is the broken one and not the integration whose values are still leaving. ``INPUT_ERROR`` tells the host that an error occurred.
+At the first sweep of every integration each bank word is replaced, and if the integration it held was whole, its old value appears once on the stream with its baseline and channel. Slot k carries the values of tiles 2k and 2k+1 (baselines 12k to 12k+11). A slot carries at most one value per cycle, and the stream has no back-pressure, so the readout must accept every valid cycle. The order of values within a slot and between slots is free. An integration of N sweeps leaves 2,304 values (36 baselines by 64 channels), which the bursts of the next integration's first sweep replace. Each value leaves at most 31 ``clk`` cycles after the last sample of the burst that replaces it. Counted from the cycle in which that sample is on the antenna bus, the value of lane l of tile t (baseline 6t + l) is on the stream 20 + 2l cycles later for an even t and 21 + 2l cycles later for an odd t. A framing error in that first sweep stops the replacement at the broken burst, so the values of the channels from there upward are replaced, and leave, in the first sweep after the resynchronization instead, and in a later one if a framing error breaks that sweep too. The stream carries no sweep count. The host, which sets ``INT_SWEEPS`` and the epochs, tells the readout how many sweeps each integration holds, and ``INT_LAST`` gives the length of the integration that ended last, which after such an error is the broken one and not the integration whose values are still leaving. ``INPUT_ERROR`` tells the host that an error occurred.
 
 AHB-Lite slave
 --------------
 
-The slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned addresses. Every other size or alignment gets an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. Every register but ``ID`` lives in the compute domain, so a transfer to it waits (``hreadyout`` low) while the bridge carries it to ``clk`` and back, which takes about eight ``fclk`` cycles. ``ID`` answers with no wait state. An ERROR response takes two cycles as AHB-Lite defines. Unmapped addresses get ERROR.
+The slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned addresses. Every other size or alignment gets an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. Every register but ``ID`` lives in the compute domain, so a transfer to it waits (``hreadyout`` low) while the bridge carries it to ``clk`` and back. At the rated clocks a read or write of a compute register, a write to the model window and an ERROR from the compute side take 6 or 7 wait states, and a read of the model window takes 8. A transfer whose address phase falls in the cycle in which the previous transfer to the compute domain completes takes one wait state more. ``ID`` answers with no wait state. An ERROR response takes two cycles as AHB-Lite defines. Unmapped addresses get ERROR.
 
 .. list-table::
    :header-rows: 1

@@ -22,12 +22,12 @@ Structure
      - 1
      - input stage, AHB slave and bridge, register file, model memory and loader, six bank stations, visibility chain, reset synchronizer
 
-The tile is hardened once and placed six times. Tile t learns its number from the static input ``tile_index``, tied to t at the top. The sizing parameter ``COEF_WIDTH`` (W below) is the signed width of the rotator coefficients. It may be set from 7 to 10 and is the only parameter of the design.
+The tile is hardened once and placed six times. Tile t learns its number from the static input ``tile_index``, tied to t at the top. The sizing parameter ``COEF_WIDTH`` (W below) is the signed width of the rotator coefficients and may be set from 7 to 10. It is a parameter of ``xe_tile``. ``xe_top`` has none and builds its tiles at 8.
 
 Data flow
 ---------
 
-The input stage registers the antenna bus twice. Between its two registers it frames the stream and adds four flags (``commit``, ``dump``, ``emit``, ``abort``). Its second register, together with the loader's model beat, forms the chain bus. The chain bus enters tile 0 at its west edge and crosses every tile through exactly one register, the chain register, whose outputs feed the six lanes and leave at the east edge for the next tile. A vector at the ports in cycle 0 is in the input stage's registers in cycles 1 and 2 and in tile k's chain register in cycle k+3, so the sixth tile holds it in cycle 8.
+The input stage registers the antenna bus twice. Between its two registers it frames the stream and adds four flags (``commit``, ``dump``, ``emit``, ``abort``). Its second register, together with the loader's model beat, forms the chain bus. The chain bus enters tile 0 at its west edge and crosses every tile through exactly one register, the chain register, whose outputs feed the six lanes and leave at the east edge for the next tile. A vector at the ports in cycle 0 is in the input stage's registers in cycles 1 and 2 and in tile k's chain register in cycle k+3, so the sixth tile holds it in cycle 8. While ``valid`` is 0 a lane reads only ``abort`` and the model beat.
 
 Baseline b (0 to 35) is the station pair (i, j) with i ≤ j, numbered in the order (0,0), (0,1) … (0,7), (1,1) … (7,7). Tile t holds baselines 6t to 6t+5 in lanes 0 to 5. A lane rotates station i's sample with its channel phase, multiplies it by the conjugate of station j's sample and sums each burst. After the 16th sample of a burst the lane's sums go to a holding register, and the tile's serializer sends the six results south to its bank station, one beat every two cycles. The bank station adds each result into its bank, or replaces the word at the first sweep of an integration, and then sends the replaced value east on the visibility chain.
 
@@ -99,7 +99,7 @@ and sums v over the 16 samples of the burst in 16-bit signed parts. The sums can
 Result bus
 ~~~~~~~~~~
 
-After the holding registers are loaded, the tile's serializer sends the six results in lane order, one beat every second cycle, on ``result_valid``, ``result_lane``, ``result_channel``, ``result_dump``, ``result_emit``, ``result_real`` and ``result_imag``. Bursts are at least 16 cycles apart, so the six beats leave before the next burst completes.
+After the holding registers are loaded, the tile's serializer sends the six results in lane order, one beat every second cycle, on ``result_valid``, ``result_lane``, ``result_channel``, ``result_dump``, ``result_emit``, ``result_real`` and ``result_imag``. Lane 0's beat is on the result bus 7 cycles after the chain register takes the burst's 16th sample, and lane l's beat 2l cycles after lane 0's. Bursts are at least 16 cycles apart, so the six beats leave before the next burst completes.
 
 Bank stations
 -------------
@@ -118,9 +118,9 @@ The chain runs east with one register stage at every station and three slots. St
 Model load
 ----------
 
-The host writes the next model of every baseline into the model window, two 64 × 64 memories: memory A holds P in bits 31:0 and S in bits 63:32 of word b, memory B the phase rate and the step rate. Writing ``ARM`` starts the loader, which reads both memories at word b for b = 0 to 35 and sends four beats per baseline on the model bus (baseline, word index 0 to 3, 32-bit data), one beat per cycle. After the 144th beat it clears ``LOADING`` and sets ``ARMED``.
+The host writes the next model of every baseline into the model window, two 64 × 64 memories: memory A holds P in bits 31:0 and S in bits 63:32 of word b, memory B the phase rate and the step rate. Writing ``ARM`` starts the loader, which reads both memories at word b for b = 0 to 35 and sends four beats per baseline on the model bus (baseline, word index 0 to 3, 32-bit data), one beat per cycle. ``LOADING`` sets one cycle after the compute side writes ``ARM``. With the first cycle of ``LOADING`` as cycle 0, the first beat is on the model bus in cycle 3 and the 144th in cycle 146, in which ``LOADING`` clears and ``ARMED`` sets.
 
-Because the model bus and the antenna bus cross every tile through one register each, a beat sent before a commit reaches every lane before the commit does, and a beat sent after it arrives after it. The loader sends no beat in the 16 cycles that follow a commit, so no shadow is written in the cycle in which a lane copies it.
+Because the model bus and the antenna bus cross every tile through one register each, a beat sent before a commit reaches every lane before the commit does, and a beat sent after it arrives after it. The loader sends no beat in the 16 cycles that follow a commit on the chain bus, so no shadow is written in the cycle in which a lane copies it. A load whose ``LOADING`` sets within 14 cycles after the commit therefore sends its first beat 17 cycles after the commit.
 
 The model memory holds no defined contents after a compute reset, because the reset can clear the loader's and the bridge's memory controls inside the memory's setup and hold window. The host must write all 36 baselines before it sets ``ARM`` again.
 
@@ -134,7 +134,7 @@ The fabric side decides size, alignment and ``ID``. The compute side decodes eve
 Resets
 ------
 
-``rst_n`` is released through a two-flop synchronizer on ``clk``. The synchronized reset clears every compute flop, the tiles' included, and its release is timed by recovery and removal checks. The fabric side takes the synchronized compute reset through a two-flop synchronizer on ``fclk``. While it sees the compute domain in reset, it ends the waiting transfer with ERROR unless its acknowledge synchronizer has already captured the acknowledge, in which case the transfer ends OKAY with the data that the compute side read. It then lowers its request and answers every further compute transfer with ERROR until it sees the compute domain out of reset and the acknowledge low.
+``rst_n`` is released through a two-flop synchronizer on ``clk``. The input stage takes its first sample at the third rising ``clk`` edge after ``rst_n`` rises, or at the fourth if ``rst_n`` rises inside the first edge's setup window. The synchronized reset clears every compute flop, the tiles' included, and its release is timed by recovery and removal checks. The fabric side takes the synchronized compute reset through a two-flop synchronizer on ``fclk``. While it sees the compute domain in reset, it ends the waiting transfer with ERROR unless its acknowledge synchronizer has already captured the acknowledge, in which case the transfer ends OKAY with the data that the compute side read. It then lowers its request and answers every further compute transfer with ERROR until it sees the compute domain out of reset and the acknowledge low.
 
 ``frst_n`` is the fabric's HRESETn, which the fabric releases on an ``fclk`` edge, so it has no synchronizer and is timed like an AHB input. It clears the slave and drops the request. The compute side completes an access that it has already taken and drops its acknowledge when it sees the request low. The fabric side's acknowledge synchronizer is set by ``frst_n``, so after the release the slave accepts the address phase in the first cycle but holds a transfer to the compute domain (``hreadyout`` low) until it has seen the acknowledge low.
 
