@@ -94,7 +94,7 @@ With station j's sample z = z_r + j z_i, the lane forms y · conj(z) in 11-bit s
 
     v_r = y_r·z_r + y_i·z_i,   v_i = y_i·z_r − y_r·z_i
 
-and sums v over the 16 samples of the burst in 16-bit signed parts. The sums cannot overflow, since |v| ≤ 512 and 16 · 512 = 2^13. A burst's ``dump`` and ``emit`` are those of its first sample. When the 16th sample has been added, the sums, the channel and the two flags go to the lane's holding register. An ``abort`` clears a partial burst, and a burst start begins a new one.
+and sums v over the 16 samples of the burst in 16-bit signed parts. The sums cannot overflow, since neither part of v exceeds 512 in magnitude and 16 · 512 = 2^13. A burst's ``dump`` and ``emit`` are those of its first sample. When the 16th sample has been added, the sums, the channel and the two flags go to the lane's holding register. An ``abort`` clears a partial burst, and a burst start begins a new one.
 
 Result bus
 ~~~~~~~~~~

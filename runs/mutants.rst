@@ -31,7 +31,7 @@ The first draw left four survivors. Two were answered by new cases, and two cann
 After the new cases the draw gives 30 of 30 and 18 of 20 (run in ``build/signoff-survivors-mut``, 11 runs, 9.9 s of simulation).
 
 Tile (``signoff run signoff/xe_tile.toml``, run tile-r3)
--------------------------------------------------------
+--------------------------------------------------------
 
 The tile's draw gives 93% and 90% (28 of 30, 18 of 20), with four survivors, all in a lane's multiply-accumulate (``xe_conj_mac``):
 
@@ -55,7 +55,7 @@ The tile's draw gives 93% and 90% (28 of 30, 18 of 20), with four survivors, all
 These four are reachable only by a stream on the chain bus that the input stage never sends. The tile is tested where it stands, inside the top, so no test of the block can reach them, and they stay listed here as known survivors.
 
 Draws on the RTL with the clock gates open in reset (runs tile-r4 and top-r3)
-----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 The change added a reset term to the enable of every gate in the lanes, so the draws changed. The top's draw (run top-r3) leaves two survivors, the same two kinds as before under new numbers: 94 is the reset term of the loader's beat-register gate stuck at 1, and 108 is the flag latch's burst-start condition inverted (mutant 106 above). The tile's draw (run tile-r4) leaves four:
 

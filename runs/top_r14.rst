@@ -1,5 +1,5 @@
 Top runs r14 to r21: the third floorplan at 33 rows, the clock balance by gate and the ECO at sign-off's capacitance
-===================================================================================================================
+====================================================================================================================
 
 Runs top-r14 to top-r21 stand on the tile views of run tile-r5 written at sign-off's capacitance. The scripts of the runs that were not released are kept in the history: run top-r18's at commit 1045ba3 and run top-r19's at commit 002a5a5, both joined to the main line without their changes. Runs top-r14, top-r16 to top-r19 take the third floorplan with 33 rows in the band (see the specification, *Third attempt*), and runs top-r15, top-r20 and top-r21 release 1.1's floorplan. Run top-r21 is released.
 

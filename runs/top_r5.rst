@@ -1,5 +1,5 @@
 Top runs r5 to r8: global routing up to TopMetal1, and the antenna ports in the tile's order
-===========================================================================================
+============================================================================================
 
 Run r5 rebuilt the top from the floorplan (``make top-gds top-views``, 8 threads) with the changes that run top-r4 and the review of the west end (rows W1 to W4) called for:
 
