@@ -170,7 +170,7 @@ Outcomes where requests meet
    * - ``ARM`` taking effect in the compute cycle in which the input stage takes an epoch sample
      - No commit. The sample starts an integration as any epoch does, and the load restarts.
    * - ``ARM`` within 16 cycles after a commit
-     - The load starts, but the loader sends its first beat no earlier than 16 cycles after the commit.
+     - The load starts, but the loader sends no beat in the 16 cycles that follow the commit on the chain bus, so its first beat is on the model bus no earlier than 17 cycles after the commit.
    * - Epoch sample while ``ARMED`` is 0
      - No commit. The sample starts a new integration.
    * - Write to ``INT_SWEEPS`` during an integration
