@@ -556,6 +556,24 @@ One row per run of the flow. Slack is at the slow corner in ``func`` with 5% der
      - 0
      - 0
      - 480,674
+   * - tile-r25
+     - xe_tile
+     - release 1.5 from a fresh clone of commit a328584 (``make signoff``); DEF equal to tile-r24's byte for byte, GDS shape for shape; SIGNOFF PASS (28 checks, lock not applicable)
+     - +0.246 (sign-off)
+     - 0 (sign-off)
+     - +0.074 (sign-off)
+     - 0
+     - 0
+     - 412,691
+   * - top-r41
+     - xe_top
+     - release 1.5 from the same clone, after tile-r25; DEF equal to top-r40's byte for byte, GDS shape for shape; SIGNOFF PASS (30 checks, lock not applicable), every project check passed, ``make signoff`` exited 0 after 167 minutes
+     - +0.671 (sign-off)
+     - 0 (sign-off)
+     - +0.031 (sign-off)
+     - 0
+     - 0
+     - 480,674
 
 Records
 -------
@@ -586,7 +604,7 @@ Records
 - ``tile_seeds.rst``: runs tile-r15 to tile-r23, the tile at seeds 1 to 3 and the ECO stage's buffers and rounds.
 - ``release_1_4.rst``: the sign-off runs, project checks and hand-off of release 1.4, run top-r35 among them.
 - ``top_r36.rst``: runs top-r36 to top-r40, the top on the mended input stage and the stray flops of a gated group.
-- ``release_1_5.rst``: the sign-off runs, project checks and hand-off of release 1.5, runs tile-r24 and top-r40 among them.
+- ``release_1_5.rst``: the sign-off runs, project checks and hand-off of release 1.5, runs tile-r24 and top-r40 among them, and its rebuild from a fresh clone (runs tile-r25 and top-r41).
 - ``xe_top_routed.png``: the routed top (run top-r40, made by ``make top-finish``).
 - ``mutants.rst``: the mutant draws of both levels and every survivor.
 - ``xe_tile_routed.png``: the routed tile (run tile-r21, made by ``make tile-finish`` and scaled to 700 pixels).

@@ -145,7 +145,17 @@ Hand-off
 
 Both come from the flow's extraction, which the hand-off SPEF files carry, and are reported without a verdict. The top's fast hold reads +0.009 ns in the hand-off views against sign-off's +0.031 ns.
 
+Rebuild from a fresh clone
+--------------------------
+
+A fresh clone of commit a328584 in a new folder, with an empty build folder and an empty HOME, ran ``make signoff`` (8 threads, seed 1) to its end in 167 minutes and exited 0 (runs tile-r25 and top-r41). The tile took 26 minutes to its views, the top 61 minutes to GDS, and the two sign-off runs and the project checks 80 minutes::
+
+    SIGNOFF PASS xe_tile: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS xe_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both levels' final DEF files equal those of runs tile-r24 and top-r40 byte for byte, their GDS files hold the same shapes (KLayout's layout comparison, which reads the files apart from their dates), and the tile's final SPEF differs only in its date line. The record check passed at both levels, so every recorded sign-off figure came out equal. The lock check did not apply in that clone, because the command finds no lock to compare against outside the project's own checkout, and it rests on the runs above. The ``--release`` runs were not repeated there.
+
 Not run or not checked
 ----------------------
 
-The SRAMs are black boxes in DRC and LVS, and DRC does not check density. OpenROAD's antenna checker reads the tile's gate and diffusion areas but not its wiring. No clean clone was built for release 1.5. The top was built at seed 1 only; the tile's seeds 2 and 3 were built for release 1.4 on the same inputs and were not run again. The emit rule is covered by the testbench's cases and by the review's random streams through the model and a copy of the RTL's logic, not by a formal proof. The reference model refuses an epoch on a dropped sample (review row V3), so no generated case holds one. ``make ci`` passed from a separate clone of commit 410f32d with an empty HOME in 393 s.
+The SRAMs are black boxes in DRC and LVS, and DRC does not check density. OpenROAD's antenna checker reads the tile's gate and diffusion areas but not its wiring. The top was built at seed 1 only; the tile's seeds 2 and 3 were built for release 1.4 on the same inputs and were not run again. The emit rule is covered by the testbench's cases and by the review's random streams through the model and a copy of the RTL's logic, not by a formal proof. The reference model refuses an epoch on a dropped sample (review row V3), so no generated case holds one. ``make ci`` passed from a separate clone of commit 410f32d with an empty HOME in 393 s.

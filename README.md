@@ -4,7 +4,7 @@ Cotabato-XE is the fractional-delay X-engine of a VLBI correlator chip in IHP SG
 
 ![xe_top after routing (run top-r40)](runs/xe_top_routed.png)
 
-Release 1.5 of the block comes from tile run tile-r24 and top run top-r40, which the flow of commit fb004f3 built from an empty build folder and `make signoff` then signed off (runs/release_1_5.rst). Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.4 the input stage no longer loses the rest of the last whole integration when a framing error falls in an integration's first sweep: the words from the broken burst's channel upward emit their old values in the first sweep after the resynchronization (specification, *Integrations*), and the testbench's malformed case carries such errors. The top's flow moves a flop that global placement left far from its gated group back to the group (specification, *Floorplan*). The tile is release 1.4's, rebuilt unchanged, and `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Releases 1.4 (commit 9110056, tile run tile-r21 and top run top-r35), 1.3 (commit e2ddbfa) and 1.2 (commit be6074e) stay buildable from their commits.
+Release 1.5 of the block comes from tile run tile-r24 and top run top-r40, which the flow of commit fb004f3 built from an empty build folder and `make signoff` then signed off (runs/release_1_5.rst). A fresh clone of commit a328584 rebuilt both levels to the same layouts, and its `make signoff` exited 0 after 167 minutes (runs tile-r25 and top-r41). Both levels are signed off: each sign-off run ends in SIGNOFF PASS, also with `--release`, and the project's own checks across both levels pass. Against release 1.4 the input stage no longer loses the rest of the last whole integration when a framing error falls in an integration's first sweep: the words from the broken burst's channel upward emit their old values in the first sweep after the resynchronization (specification, *Integrations*), and the testbench's malformed case carries such errors. The top's flow moves a flop that global placement left far from its gated group back to the group (specification, *Floorplan*). The tile is release 1.4's, rebuilt unchanged, and `ID` still reads 0x58450001. Two targets of the plan stay open in `signoff/pending` with their derivations and attempts: the 3.5:1 outline and the top's 52% starting utilization. Releases 1.4 (commit 9110056, tile run tile-r21 and top run top-r35), 1.3 (commit e2ddbfa) and 1.2 (commit be6074e) stay buildable from their commits.
 
 ## Targets
 
@@ -35,7 +35,7 @@ Release 1.5 of the block comes from tile run tile-r24 and top run top-r40, which
 - The hand-off SPEF files come from the flow's extraction, not sign-off's. `make check-handoff` reports the differences from sign-off's figures without judging them.
 - The tile was built at seeds 1 to 3 only (for release 1.4, on the same inputs), and the top at seed 1 only.
 - The input stage's rule for `emit` after a resynchronization is covered by the testbench's malformed case and by a review's random streams through the reference model and a copy of the RTL's logic, not by a formal proof. The reference model refuses an epoch on a dropped sample, which the block ignores, so no generated case holds one (design review row V3).
-- Release 1.5 was not rebuilt from a fresh clone. Its build folder started empty, every stage's output was made by the committed scripts, and the tile came out equal to release 1.4's. `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone with an empty HOME in 393 s.
+- In the fresh clone's `make signoff` (runs tile-r25 and top-r41) the lock check did not apply, since the command finds no lock outside the project's own checkout, and the `--release` runs were not repeated there. `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone of commit bcb26bb with an empty HOME in 426 s.
 
 ## Use
 
