@@ -106,7 +106,7 @@ At the first sweep of every integration each bank word is replaced, and if the i
 AHB-Lite slave
 --------------
 
-The slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned addresses. Every other size or alignment gets an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. Every register but ``ID`` lives in the compute domain, so a transfer to it waits (``hreadyout`` low) while the bridge carries it to ``clk`` and back. At the rated clocks a read or write of a compute register, a write to the model window and an ERROR from the compute side take 6 or 7 wait states, and a read of the model window takes 8. A transfer whose address phase falls in the cycle in which the previous transfer to the compute domain completes takes one wait state more. ``ID`` answers with no wait state. An ERROR response takes two cycles as AHB-Lite defines. Unmapped addresses get ERROR.
+The slave accepts 32-bit transfers (``hsize`` = 2) at word-aligned addresses. Every other size or alignment gets an ERROR response and changes nothing. IDLE and BUSY transfers get a zero-wait OKAY. Every register but ``ID`` lives in the compute domain, so a transfer to it waits (``hreadyout`` low) while the bridge carries it to ``clk`` and back. At the rated clocks a read or write of a compute register, a write to the model window and an ERROR from the compute side take 6 or 7 wait states, and a read of the model window takes 8. A transfer whose address phase falls in the cycle in which the previous transfer to the compute domain completes with OKAY takes one wait state more. ``ID`` answers with no wait state. An ERROR response takes two cycles as AHB-Lite defines. Unmapped addresses get ERROR.
 
 .. list-table::
    :header-rows: 1
