@@ -5,7 +5,7 @@ TILE_SPEF ?=
 TOP_SPEF ?=
 TOP_FINAL ?= 5_2_place.odb
 
-.PHONY: model cases cases-check bench function ci-tile-views early ci
+.PHONY: model cases cases-check bench function tile-bench tile-bench-fault ci-tile-views early ci
 
 # reference model and generated cases
 model:
@@ -13,9 +13,11 @@ model:
 
 cases:
 	$(PYTHON) model/cases.py
+	$(PYTHON) model/tile_cases.py
 
 cases-check:
 	$(PYTHON) model/cases.py --check
+	$(PYTHON) model/tile_cases.py --check
 
 # testbench and its strength, on the rtl
 bench:
@@ -23,6 +25,25 @@ bench:
 
 function:
 	signoff run signoff/xe_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff-function
+
+# the tile alone at every coefficient width, which the top's testbench cannot set
+tile-bench:
+	OUT=$(BUILD_ROOT)/checks/tile_bench tests/tile/run_tile_bench.sh
+
+# a fault that only widths 9 and 10 can show must fail all twelve of their runs
+TILE_FAULT := $(BUILD_ROOT)/checks/tile_fault
+
+tile-bench-fault:
+	rm -rf $(TILE_FAULT)
+	mkdir -p $(TILE_FAULT)
+	cp -r rtl $(TILE_FAULT)/rtl
+	patch -s -d $(TILE_FAULT) -p1 < tests/tile/sign_extension.patch
+	status=0; \
+	RTL_DIR=$(TILE_FAULT)/rtl OUT=$(TILE_FAULT)/run WIDTHS="9 10" tests/tile/run_tile_bench.sh > $(TILE_FAULT)/run.log 2>&1 && status=1; \
+	failed=$$(grep -c '^tile bench: FAIL ([0-9]* mismatches)' $(TILE_FAULT)/run.log); \
+	[ "$$failed" = 12 ] || status=1; \
+	if [ $$status = 0 ]; then echo "tile bench fault: PASS (12 of 12 runs fail)"; \
+	else echo "tile bench fault: FAIL ($$failed of 12 runs fail, see $(TILE_FAULT)/run.log)"; exit 1; fi
 
 # constraints and taps before routing; the top stands on views of the placed tile
 CI_VIEWS := $(BUILD_ROOT)/ci-views
@@ -40,7 +61,7 @@ early: tile-gplace top-synth ci-tile-views
 	signoff run signoff/xe_top.toml --early $(TOP)/1_synth.v -D tile_views=$(CI_VIEWS)/views --out $(BUILD_ROOT)/signoff-top-early
 
 # the landing check
-ci: model cases-check function ci-flow early
+ci: model cases-check function tile-bench tile-bench-fault ci-flow early
 
 # the project's own checks across the levels
 .PHONY: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
@@ -142,7 +163,7 @@ check-power-sources:
 	if diff -q signoff/xe_top.power.toml $(BUILD_ROOT)/checks/xe_top.power.toml; then \
 	  echo "power sources: PASS"; else echo "power sources: FAIL (make power-sources)"; exit 1; fi
 
-project-checks: check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
+project-checks: tile-bench check-reset check-scan check-channels check-clock-tree check-flat-timing check-topmetal2 \
   check-pin-order check-power-sources check-spares check-revision check-antenna-strict check-pin-antenna check-handoff
 
 # every level from a clean checkout to GDS, then sign-off and the own checks

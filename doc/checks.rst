@@ -7,7 +7,9 @@ tiles' neighbours. The sign-off run judges each level on its own, so the parts
 of the design that exist only when the levels meet are checked here: the
 tiles' hops and channels, the scan chains through the tiles, and the clock
 tree and timing across both levels. A reset check on the RTL and a TopMetal2
-spacing check on each level's GDS complete the set.
+spacing check on each level's GDS complete the set, with a testbench of the
+tile alone at every coefficient width, which the sign-off testbench cannot
+build.
 
 Every check prints a verdict line with ``PASS`` or ``FAIL`` and exits
 non-zero on failure. A check that cannot run (a missing tool, file or result, a
@@ -36,6 +38,8 @@ root, and their results go to ``build/checks/``.
      - ``DB=build/xe_top/6_final.odb openroad -no_init -exit scripts/pin_order.tcl``
    * - IR feed points
      - ``make check-power-sources``
+   * - tile at every width
+     - ``tests/tile/run_tile_bench.sh`` (``make tile-bench``, ``make tile-bench-fault``)
 
 Reset in four-state simulation
 ------------------------------
@@ -79,6 +83,49 @@ a held output to an unknown value between samples fails as well.
 can be run, and ``OUT`` sets the work folder. Icarus reports every ``ifnone``
 path in the cell models and every concurrent assertion as unsupported. These
 messages stay in ``compile.log`` and do not fail the check.
+
+Tile at every coefficient width
+-------------------------------
+
+The sign-off testbench runs the tile inside the top, which builds it at
+``COEF_WIDTH`` = 8, and a sign-off bench never overrides a parameter. The
+testbench ``tests/tile/xe_tile_tb.sv`` drives a single ``xe_tile`` at its own
+ports instead. ``tests/tile/run_tile_bench.sh`` builds it with Verilator at
+every width from 7 to 10 and runs each build at every ``tile_index`` from 0
+to 5, 24 runs in all. The RTL comes from the file list of
+``designs/xe_tile.json``, with the clock gate model of ``tests/scan/``.
+``WIDTHS``, ``TILES``, ``RTL_DIR`` and ``OUT`` select the runs, the RTL folder
+and the work folder.
+
+The stimulus and the expected beats in ``tests/cases/tile/`` are written by
+``model/tile_cases.py`` with the tile model ``model/xe_tile_model.py``. The
+tile model follows the specification's *Lanes* and *Result bus* and takes its
+tables, rotation and rounding from the reference model, and a unit test holds
+its burst sums to the reference model's bank words at every width. The
+stimulus is a chain bus of the kind that the input stage and the loader send:
+
+- a compute reset with random values on every input, then a sweep in which
+  every model is still zero, so that θ is 0 in every channel
+- a load of all 36 baselines, a commit, a second load during the committed
+  sweep, a sweep that applies the rates and a second commit
+- idle cycles with random data, models that keep θ next to zero or step
+  through it, and bursts in which every station carries −8−8j
+- a dropped offending sample that aborts a burst, a resynchronizing sweep
+  start, another in place of a burst's 16th sample, and a compute reset while
+  a burst's beats are leaving
+
+In every cycle the testbench compares the chain bus outputs with the inputs of
+the cycle before (zero in reset), and the result bus with the beat expected in
+that cycle: lane, channel, ``dump``, ``emit`` and both sums, 7 + 2l cycles
+after the chain register takes the burst's 16th sample. A beat in any other
+cycle fails, and so does a missing one.
+
+``make tile-bench-fault`` applies ``tests/tile/sign_extension.patch`` to a copy
+of the RTL. The patch widens the real product in the multiply-accumulate with
+bit 9 in place of its sign bit, which changes a sum only where v_r is +512, and
+only widths 9 and 10 reach that value (specification, *Conjugate product and
+burst sums*). The target passes only if all twelve runs at widths 9 and 10
+fail on mismatched beats. The results are in ``runs/mutants.rst``.
 
 Scan shift
 ----------

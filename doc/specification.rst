@@ -94,7 +94,7 @@ With station j's sample z = z_r + j z_i, the lane forms y · conj(z) in 11-bit s
 
     v_r = y_r·z_r + y_i·z_i,   v_i = y_i·z_r − y_r·z_i
 
-and sums v over the 16 samples of the burst in 16-bit signed parts. The sums cannot overflow, since neither part of v exceeds 512 in magnitude and 16 · 512 = 2^13. A burst's ``dump`` and ``emit`` are those of its first sample. When the 16th sample has been added, the sums, the channel and the two flags go to the lane's holding register. An ``abort`` clears a partial burst, and a burst start begins a new one.
+and sums v over the 16 samples of the burst in 16-bit signed parts. The sums cannot overflow, since neither part of v exceeds 512 in magnitude and 16 · 512 = 2^13. Only v_r reaches 512, for y = −32−32j and z = −8−8j. The rotation gives −32−32j only at W = 9 and 10, from x = −8−8j at a table index next to zero, so v_r stays at or below 496 at W = 7 and 504 at W = 8, and v_i within ±504 at every width. A burst's ``dump`` and ``emit`` are those of its first sample. When the 16th sample has been added, the sums, the channel and the two flags go to the lane's holding register. An ``abort`` clears a partial burst, and a burst start begins a new one.
 
 Result bus
 ~~~~~~~~~~
@@ -468,6 +468,6 @@ Instance and net names are those of the final database, and a net can also be na
 Size
 ----
 
-At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 11,120 (11,638 in all), against 11,000. The top had 10,909 (11,393) in release 1.2 and 11,055 (11,555) in release 1.4, before the input stage kept the lowest channel that holds a whole integration. The revision's bits are no longer constants, and with them ABC's mapping of the whole top moved by 146 cells and 852 um². The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, for which the reference model, the coefficient tables and every test case are written. The runs that gave these figures are recorded in runs/.
+At ``COEF_WIDTH`` = 8 the tile synthesizes to 20,061 cells without buffers and ties (21,611 in all), against 18,000 planned, and the top's own logic to 11,120 (11,638 in all), against 11,000. The top had 10,909 (11,393) in release 1.2 and 11,055 (11,555) in release 1.4, before the input stage kept the lowest channel that holds a whole integration. The revision's bits are no longer constants, and with them ABC's mapping of the whole top moved by 146 cells and 852 um². The tile is 11% over its estimate because its adders are mapped as parallel-prefix trees, which the clock needs (run tile-r4); it is neither padded nor cut. The width was set at the first synthesis, in which a quick synthesis of the tile alone gave 18,036 cells at 8 and 17,197, 19,462 and 21,637 at widths of 7, 9 and 10, so 8 was kept. By the same ratios a width of 7 would now give about 19,100 cells, nearer the estimate but still over it. The width stays at 8, at which the top builds its tiles and for which the top's test cases are written. The reference model, the coefficient tables and the tile's own test case cover every width from 7 to 10. The runs that gave these figures are recorded in runs/.
 
 The spare cells come on top of these counts, while the top's 16 revision cells are among its synthesized cells. The tile carries 16 spare clusters, 336 cells and 5,283.5 um², and the top 13 clusters, 273 cells and 4,292.9 um² (runs top-r35 and top-r40; 12 clusters in release 1.3, whose placement seeded one fewer for the reach). The spares are not in either level's sizing. The tile starts at 57.7% of its rows without them and at 58.7% with them, and the top at 40.6% without and 41.1% with them.

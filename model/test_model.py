@@ -1,7 +1,10 @@
 import unittest
 
+import random
+
 from xe_model import (ModelError, XeModel, coefficients, pack, quarter_table,
                       round_half_even, rotate, unpack)
+from xe_tile_model import TileModel
 
 QUARTER = 0x40000000
 
@@ -117,6 +120,43 @@ class Bursts(unittest.TestCase):
         values = [(re, im) for b, c, re, im in model.visibilities if (b, c) == (0, 5)]
         self.assertEqual(values, [(128, 0), (128, 0)])
         self.assertEqual(model.int_last, 2)
+
+
+class TileAgainstTop(unittest.TestCase):
+
+    # the tile model's burst sums are the bank words that the reference model
+    # writes at the first sweep of an integration, at every width
+    def test_burst_sums_match(self):
+        rng = random.Random(11)
+        models = [[rng.getrandbits(32) for _ in range(4)] for _ in range(36)]
+        sweeps = [[[rng.getrandbits(64) for _ in range(16)] for _ in range(64)] for _ in range(2)]
+        for width in range(7, 11):
+            top = XeModel(width)
+            for baseline in range(36):
+                for word in range(4):
+                    top.write(0x800 + 16 * baseline + 4 * word, models[baseline][word])
+            top.write(0x004, 1)
+            top.wait_armed()
+            tiles = [TileModel(width, tile) for tile in range(6)]
+            for tile in tiles:
+                for baseline in range(36):
+                    for word in range(4):
+                        tile.step(beat=(baseline, word, models[baseline][word]))
+
+            for number, bursts in enumerate(sweeps):
+                sweep(top, dict(enumerate(bursts)), epoch=number == 0)
+                for tile in tiles:
+                    tile.beats = []
+                    for channel, samples in enumerate(bursts):
+                        for index, data in enumerate(samples):
+                            tile.step(valid=True, data=data, channel=channel, burst=index == 0,
+                                      commit=number == 0, dump=True)
+                for tile_index, tile in enumerate(tiles):
+                    for _, lane, channel, dump, emit, real, imag in tile.ordered_beats():
+                        word = top.banks[(6 * tile_index + lane, channel)]
+                        self.assertEqual(word, (real & 0xFFFFFFFF, imag & 0xFFFFFFFF),
+                                         (width, number, tile_index, lane, channel))
+                    self.assertEqual(len(tile.beats), 6 * 64)
 
 
 class Stage(unittest.TestCase):

@@ -77,3 +77,35 @@ The change added a reset term to the enable of every gate in the lanes, so the d
      - The gate is then always open, and the holding register loads again in every cycle. The serializer reads lane 0 in the first cycle after ``done``, when the register still holds the burst's sums, so its beats do not change. The same change in any other lane would be caught.
 
 Both draws pass their bars (sign-off ``mutants`` check).
+
+Sign extension of the real product at widths 9 and 10
+------------------------------------------------------
+
+A one-line change to ``xe_conj_mac`` widens the real product with bit 9 in place of its sign bit, bit 10. Every run of the top's testbench passes with it. The two bits differ only where v_r is +512, and the tile reaches that value only at ``COEF_WIDTH`` = 9 and 10 (specification, *Conjugate product and burst sums*). At width 8, at which the top builds its tiles, no port of either level can show the change. The sign-off testbench cannot build the tile at any other width, so the tile testbench runs the tile alone at widths 7 to 10 (design checks, *Tile at every coefficient width*).
+
+With the change applied to a copy of the RTL, the 24 runs of ``tests/tile/run_tile_bench.sh`` gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 36 36
+
+   * - Width
+     - Runs
+     - Beats wrong per run
+     - First mismatch in every run
+   * - 7, 8
+     - 12 pass
+     - 0 of 1,862
+     - none
+   * - 9
+     - 6 fail
+     - 1,006 to 1,109 of 1,862
+     - cycle 36, lane 0, channel 0: sums 8,192 expected, −24,576 read
+   * - 10
+     - 6 fail
+     - 1,006 to 1,109 of 1,862
+     - as at width 9
+
+``make tile-bench-fault`` repeats the runs at widths 9 and 10 and fails unless all twelve fail. The same change to the imaginary part changes no output at any width, because v_i stays within ±504. With that patch in its place the target reported ``FAIL (0 of 12 runs fail)``, as it must for a fault that the testbench does not catch.
+
+Sign-off draws its mutants on the RTL at width 8 only. The tile testbench is a project test outside sign-off and draws no mutants of its own, so other faults that show only at widths 7, 9 or 10 are not sought.

@@ -33,19 +33,21 @@ Release 1.5 of the block comes from tile run tile-r24 and top run top-r40, which
 - The SRAMs are the kit's macros with empty bit-cell arrays, and sign-off's DRC and LVS treat them as black boxes. Sign-off's DRC does not check density.
 - OpenROAD's antenna checker reads the gate and diffusion areas of the tile's pins but not the tile's own wiring behind them, and credits a tile driver's diffusion at the pin's layer. Only the strict deck on the merged GDS sees both.
 - The hand-off SPEF files come from the flow's extraction, not sign-off's. `make check-handoff` reports the differences from sign-off's figures without judging them.
+- Sign-off's testbench, coverage and mutants see the tile only inside the top, at `COEF_WIDTH` = 8. The tile testbench runs the tile alone at widths 7 to 10 but draws no mutants and measures no coverage, and only width 8 is synthesized and laid out.
 - The tile was built at seeds 1 to 3 only (for release 1.4, on the same inputs), and the top at seed 1 only.
 - The input stage's rule for `emit` after a resynchronization is covered by the testbench's malformed case and by a review's random streams through the reference model and a copy of the RTL's logic, not by a formal proof. The reference model refuses an epoch on a dropped sample, which the block ignores, so no generated case holds one (design review row V3).
 - In the fresh clone's `make signoff` (runs tile-r25 and top-r41) the lock check did not apply, since the command finds no lock outside the project's own checkout, and the `--release` runs were not repeated there. `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone of commit bcb26bb with an empty HOME in 426 s.
 
 ## Use
 
-The test command is `make ci`. It runs the reference model's tests, checks the generated cases, runs the testbench with coverage and mutants on the RTL, takes the tile through global placement with the floorplan check, and runs the early sign-off of both levels. `.ci/run` installs what it needs and calls it.
+The test command is `make ci`. It runs the reference model's tests, checks the generated cases, runs the testbench with coverage and mutants on the RTL, runs the tile testbench at every coefficient width with its fault case, takes the tile through global placement with the floorplan check, and runs the early sign-off of both levels. `.ci/run` installs what it needs and calls it.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make floorplan`, `make place` | the flow of both levels up to that stage, restarting from the last stage whose inputs changed |
 | `make bench` | the testbench on the RTL |
 | `make function` | testbench, coverage and mutants |
+| `make tile-bench`, `make tile-bench-fault` | the tile alone at every `COEF_WIDTH` from 7 to 10 and every `tile_index`, and the same runs at widths 9 and 10 on a copy of the RTL with a fault that only those widths show, all of which must fail |
 | `make model`, `make cases`, `make cases-check` | the reference model's tests, and the generated test cases |
 | `make early` | constraints of both levels before routing |
 | `make check-floorplan` | the placed databases against the floorplan and scan targets |
@@ -53,7 +55,7 @@ The test command is `make ci`. It runs the reference model's tests, checks the g
 | `make tile-eco`, `make top-eco` | the ECO stage of each level: repairs on the routed database against extracted parasitics, in three rounds, routing only the nets that they change |
 | `make top-gds` | the top to GDS, its ECO stage included |
 | `make signoff` | every level to GDS, both sign-off runs and the project's own checks (110 to 176 minutes from a clean checkout on 8 threads, by the machine's load; outside CI) |
-| `make project-checks` | four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables, the IR feed points, the spare reach, the revision cells, the strict antenna deck, the antenna figures of the hand-off LEFs and the hand-off views |
+| `make project-checks` | the tile testbench, four-state reset, scan shift, tile channels, clock tree and flat timing across the levels, TopMetal2 spacing, the pin order tables, the IR feed points, the spare reach, the revision cells, the strict antenna deck, the antenna figures of the hand-off LEFs and the hand-off views |
 | `make check-spares`, `make check-revision`, `make check-spares-cases` | the spare reach of both levels and the top's revision cells on the final databases, and both checks on spoiled copies, each of which must fail |
 | `make trial-tile`, `make trial-top` | the metal-only change stage on a copy of a level's final database, with the trial patch and scratch RTL under `eco/`, in `build/trial_tile/` or `build/trial_top/`; the patches name cells and nets of release 1.3's layouts and run at its commit e2ddbfa (runs/metal_trials.rst), outside `make signoff` and CI |
 | `make trial-tile-checks`, `make trial-top-checks` | a trial's sign-off run (without bench and gate simulation) and the scan, clock-tree and flat-timing checks on the patched database |
@@ -69,7 +71,7 @@ The flow writes into `build/`, which is never committed. `THREADS` (default 8) a
 
 ## Tools
 
-The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command, which is the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS counts as signed off.
+The project needs Yosys with `read_slang`, OpenROAD, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU make, GNU patch, the IHP SG13G2 PDK in `$PDK_ROOT`, and the installed `signoff` command, which is the project's sign-off. Only a `signoff run` that ends in SIGNOFF PASS counts as signed off.
 
 ## Documents
 
