@@ -80,8 +80,8 @@ class TileCase:
             raise ValueError("a load is still being sent")
         self.beats = [(b, w, models[b][w]) for b in range(len(BASELINES)) for w in range(4)]
 
-    # a sweep of bursts in channel order, with idle cycles between samples;
-    # stop=(channel, sample) ends it before that sample
+    # bursts in channel order with idle cycles between samples, ending before
+    # the sample that stop names
     def sweep(self, source, commit=False, dump=False, emit=None, gaps=0.1, stop=(64, 0),
               start_abort=False):
         if commit and self.beats:
