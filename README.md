@@ -36,7 +36,7 @@ Release 1.5 of the block comes from tile run tile-r24 and top run top-r40, which
 - Sign-off's testbench, coverage and mutants see the tile only inside the top, at `COEF_WIDTH` = 8. The tile testbench runs the tile alone at widths 7 to 10 but draws no mutants and measures no coverage, and only width 8 is synthesized and laid out.
 - The tile was built at seeds 1 to 3 only (for release 1.4, on the same inputs), and the top at seed 1 only.
 - The input stage's rule for `emit` after a resynchronization is covered by the testbench's malformed case and by a review's random streams through the reference model and a copy of the RTL's logic, not by a formal proof. The reference model refuses an epoch on a dropped sample, which the block ignores, so no generated case holds one (design review row V3).
-- In the fresh clone's `make signoff` (runs tile-r25 and top-r41) the lock check did not apply, since the command finds no lock outside the project's own checkout, and the `--release` runs were not repeated there. `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile's flow to global placement and the early sign-off) passed from a separate clone of commit bcb26bb with an empty HOME in 426 s.
+- In the fresh clone's `make signoff` (runs tile-r25 and top-r41) the lock check did not apply, since the command finds no lock outside the project's own checkout, and the `--release` runs were not repeated there. `make check-floorplan`, `check-topmetal2-cases` and `check-spares-cases` ran on the main line's build only, and passed. `make ci` (model, cases, testbench with coverage and mutants, the tile testbench with its fault case, the tile's flow to global placement and the early sign-off) passed from a separate clone of commit 54cb2d7 with an empty HOME in 763 s.
 
 ## Use
 
